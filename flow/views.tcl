@@ -127,6 +127,33 @@ rename ::views_set_driving_cell ::set_driving_cell
 set_propagated_clock [all_clocks]
 read_spef $views/tcon_pixel_$view_corner.spef
 
+# Clock gates held open by their test enable
+#
+# The kit's ICG has its CLK to GCLK rise only in a timing group without a
+# condition. Two fall groups beside it carry the conditions
+# (ENA) + (!ENA * SE) and (!ENA * !SE). The timer drops a group without a
+# condition once a conditional group between the same pins is known true,
+# and SE at 1 makes the first condition true. No rising edge then leaves
+# the gate, and the registers behind it get no arc in the model. SE of
+# such a gate is marked don't-care, which keeps the rise group. The rise
+# delay is the same as in sign-off, and the fall delay is the worst of the
+# three groups. Only the shift mode holds SE at 1, so the functional
+# models do not change.
+set open_gates {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+      && [sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend open_gates $pin
+  }
+}
+
+# The timer warns for each marked pin that scan_en still drives it to 1.
+if {[llength $open_gates]} {
+  suppress_message STA 1521
+  set_logic_dc $open_gates
+  puts "views: SE marked don't-care on [llength $open_gates] clock gates"
+}
+
 # Once timing has been updated with the port load of the constraints,
 # write_timing_model counts that load into the clock-to-output tables,
 # and the chip level adds its own load again. The load is taken off.

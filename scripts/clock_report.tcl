@@ -17,6 +17,22 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
 
+# The kit's clock gate passes its rising edge only through a timing group
+# without a condition, which the timer drops once SE is held at 1. SE of
+# each such gate is marked don't-care, as in the view sessions, so that
+# the registers behind the gates have a clock in the shift mode too.
+set open_gates {}
+foreach pin [get_pins -hierarchical */SE] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend open_gates $pin
+    }
+}
+if {[llength $open_gates]} {
+    suppress_message STA 1521
+    set_logic_dc $open_gates
+}
+
 # Limits in ps, from the specification's clock section
 set skew_limit      {clk 94 pclk 100}
 set insertion_limit {clk 470 pclk 470}
@@ -48,11 +64,15 @@ sta::worst_slack_cmd max
 set microns [[ord::get_db_block] getDbUnitsPerMicron]
 set latencies {}
 set places    {}
+set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {[string match "fakeram*" $cell]} continue
     set found [rise_arrival $pin]
-    if {[dict size $found] != 1} continue
+    if {[dict size $found] != 1} {
+        lappend unclocked [get_full_name $pin]
+        continue
+    }
     set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
     dict for {clock time} $found {
@@ -267,6 +287,10 @@ foreach clock {clk pclk} {
 }
 if {[llength $stray]} {
     puts "CLOCK MISS $mode $corner [llength $stray] register clock pins on no tree, first [lindex $stray 0]"
+    incr misses
+}
+if {[llength $unclocked]} {
+    puts "CLOCK MISS $mode $corner [llength $unclocked] register clock pins without one rising clock arrival, first [lindex $unclocked 0]"
     incr misses
 }
 

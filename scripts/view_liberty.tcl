@@ -95,6 +95,20 @@ if {$side eq "block"} {
   read_spef $build/6_final.spef
   unset_timing_derate
 
+  # Clock gates held open by SE marked don't-care, as in the model
+  # sessions of flow/views.tcl
+  set open_gates {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [sta::pin_sim_logic_value $pin] eq "1"} {
+      lappend open_gates $pin
+    }
+  }
+  if {[llength $open_gates]} {
+    suppress_message STA 1521
+    set_logic_dc $open_gates
+  }
+
   set clock_ports {}
   foreach clock [all_clocks] {
     lappend clock_ports {*}[get_full_name [get_property $clock sources]]
@@ -187,6 +201,39 @@ foreach arcs [$model timing_arc_sets] {
     error "view_liberty: arc $from -> $to with role $role"
   }
 }
+
+# Scan ports without an arc
+#
+# In the shift mode every chain must be timed at the chip level, so each
+# scan input needs its setup and hold arcs and each scan output its clock
+# to output, whether or not the block side finds them.
+set scan_misses 0
+if {$mode eq "shift"} {
+  set roles [dict create]
+  foreach arcs [$model timing_arc_sets] {
+    if {[$arcs from] eq "NULL"} continue
+    dict set roles [[$arcs to] name] [$arcs role] 1
+  }
+  set scan_ports [concat [get_ports -quiet scan_in*] [get_ports -quiet scan_out*]]
+  if {[llength $scan_ports] == 0} {
+    error "view_liberty: no scan ports in liberty_top.v"
+  }
+  set scan_timed 0
+  foreach port $scan_ports {
+    set name [get_full_name $port]
+    set needed [expr {[get_property $port direction] eq "input" ? {setup hold} : {{Reg Clk to Q}}}]
+    set timed 1
+    foreach role $needed {
+      if {![dict exists $roles $name $role]} {
+        puts "view_liberty: $mode $corner $name has no $role arc in the model"
+        incr scan_misses
+        set timed 0
+      }
+    }
+    incr scan_timed $timed
+  }
+}
+
 dict for {port clocks} $inputs {
   foreach clock [dict keys $clocks] {
     set_input_delay 0 -clock $clock -add_delay [get_ports $port]
@@ -248,6 +295,10 @@ dict for {key value} $model_values {
 set summary [format "%d arcs, setup and hold within %.3f ps, clock to output within %.2f ps" \
   [dict size $block_values] [expr {max(abs([dict get $worst setup]), abs([dict get $worst hold]))}] \
   [expr {abs([dict get $worst output])}]]
+if {$mode eq "shift"} {
+  append summary ", $scan_timed of [llength $scan_ports] scan ports with arcs"
+}
+set misses [expr {$misses + $scan_misses}]
 if {$misses == 0 && [dict size $block_values] > 0} {
   puts "PASS view_liberty $mode $corner: $summary"
 } else {
