@@ -227,7 +227,8 @@ starts a whole number of periods after the one before. The first line of a
 frame starts at least one period of the frame before it after that frame's
 last line. The start rule, the
 underflow rule and the polarity are given in *tcon_pixel Pixel Path
-Specification*, section 8. At full rate a line takes 405 cycles.
+Specification*, section 8. ``POL_INV`` of the line's frame inverts
+``sd_pol`` on every line of that frame. At full rate a line takes 405 cycles.
 
 7 APB registers
 ===============
@@ -241,7 +242,7 @@ not listed read 0.
 ================  ===============  ========  ==========================================
 Offset            Name             Access    Contents
 ================  ===============  ========  ==========================================
-0x000             ``CTRL``         RW        overdrive enable, inversion mode, start lines
+0x000             ``CTRL``         RW        overdrive enable, inversion mode and sense, start lines
 0x004             ``GEOM``         RW        width and height
 0x008             ``LINE_PERIOD``  RW        scan line period
 0x010             ``STATUS``       R, W1C    sticky framing and scan status
@@ -264,6 +265,9 @@ Register           Bits       Field               Default    Meaning
 =================  =========  ==================  =========  ==================================================
 ``CTRL``           [0]        ``OD_EN``           0          overdrive against the previous frame
 ``CTRL``           [1]        ``INV_MODE``        0          0 = 1-line inversion, 1 = 2-line inversion
+``CTRL``           [2]        ``POL_INV``         0          1 = ``sd_pol`` inverted on every line, for latch
+                                                             chains of the opposite polarity convention
+                                                             (release 1.1, reads 0 in release 1.0)
 ``CTRL``           [11:8]     ``START_LINES``     4          lines stored before a frame's first line is
                                                              sent, and above 8 reads back as written and
                                                              acts as 8

@@ -17,12 +17,19 @@ line to the source-driver latch chain with line-inversion polarity. The
 previous frame is held outside the block in a frame memory, written and read
 in a fixed 3:1 code.
 
-The block is one flat level in ASAP7 with about 50,000 cells after scan
-insertion and 22 SRAM macros. Sixteen ``fakeram_256x64`` macros form the
-ring and six ``fakeram7_256x32`` macros hold the overdrive tables. The core
-clock ``clk`` runs at 941 ps, and the APB clock ``pclk`` at 10 ns is
-asynchronous to it. The parameter ``LANES`` gives the number of pixel lanes.
-Only ``LANES = 2`` is built and tested.
+The block is one flat level in ASAP7 with 22 SRAM macros. Sixteen
+``fakeram_256x64`` macros form the ring and six ``fakeram7_256x32`` macros
+hold the overdrive tables. The core clock ``clk`` runs at 941 ps, and the
+APB clock ``pclk`` at 10 ns is asynchronous to it. The parameter ``LANES``
+gives the number of pixel lanes. Only ``LANES = 2``, the largest allowed, is
+built and tested.
+
+Release 1.0 synthesizes to 24,934 cells and places 28,132 with the clock
+tree, hold and repair buffers (run R20). The plan's first estimate was
+about 50,000 cells after scan insertion. The trial synthesis of run R01
+counted 24,330 cells at two lanes and 17,937 at one, so the estimate was
+corrected to about 25,000 synthesized and 31,000 placed cells, and the
+outline was sized from it (section 12).
 
 The ports, the registers and the behaviour seen at them are given in
 *tcon_pixel Interface and Registers*. This document gives the structure and
@@ -280,7 +287,7 @@ side is never held back by a conflict.
 4.1 Descriptor FIFO
 -------------------
 
-Beside the pointers the hub keeps a FIFO of 16 line descriptors of 32 bits.
+Beside the pointers the hub keeps a FIFO of 16 line descriptors of 33 bits.
 An entry is written when the last word of a line enters the write buffer and
 counts as stored once that word has left the write buffer for its bank. The scan starts
 only a line whose descriptor is stored, so every word of the line is in the
@@ -295,7 +302,11 @@ Bits       Field                  Meaning
 [11]       ``inv_mode``           ``INV_MODE`` of the line's frame
 [27:12]    ``line_period``        ``LINE_PERIOD`` of the line's frame
 [31:28]    ``start_lines``        ``START_LINES`` of the line's frame
+[32]       ``pol_inv``            ``POL_INV`` of the line's frame
 =========  =====================  =============================================
+
+Release 1.0 has 32-bit entries without ``pol_inv``. Release 1.1 adds the
+field at the top of the entry, so the other fields keep their bits.
 
 The settings fields are the ``frm_*`` values of the line's frame, which are
 static while the frame is in flight. The hub also gives the scan the number
@@ -447,8 +458,8 @@ lines the ring holds a reserve of three lines behind the one being sent, so a
 late host line does not break the panel's line period. ``START_LINES`` = 0
 acts as 1, since a line needs its own descriptor.
 
-At that start the scan takes ``inv_mode``, ``line_period`` and ``words`` from
-the descriptor and holds them for the frame. The later lines of the frame
+At that start the scan takes ``inv_mode``, ``pol_inv``, ``line_period`` and
+``words`` from the descriptor and holds them for the frame. The later lines of the frame
 start every effective period
 
 ``P = max(line_period, words + 2)``
@@ -483,9 +494,13 @@ counts as an underflow.
 reset, so the first frame after reset has ``frame_pol = 1``. For line ``n``
 of a frame (from 0)
 
-``sd_pol = frame_pol XOR (INV_MODE ? n[1] : n[0])``
+``sd_pol = frame_pol XOR POL_INV XOR (INV_MODE ? n[1] : n[0])``
 
-with ``INV_MODE`` taken from the frame's first descriptor.
+with ``INV_MODE`` and ``POL_INV`` taken from the frame's first descriptor.
+``POL_INV`` = 1 inverts every line of the frame, which suits a latch chain
+of the opposite polarity convention. Release 1.1 added ``POL_INV``. In
+release 1.0 the term is 0, and with ``POL_INV`` = 0 release 1.1 drives
+``sd_pol`` exactly as release 1.0.
 
 9 Clocks
 ========

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 # Usage: scan_trace.py NETLIST CHAIN_FILE   (one hex word per chain)
 
+import os
 import re
 import sys
 
@@ -97,13 +98,22 @@ def main():
             errors.append("flop %s clocked from %s" % (name, root))
 
     # The stitch puts every pclk flop in chain 0 and cuts the clk flops
-    # into 15 slices of equal count.
-    clk_count = sum(1 for root in roots.values() if root == "clk")
-    pclk_count = sum(1 for root in roots.values() if root == "pclk")
+    # into 15 slices of equal count. Flops that an ECO stitched in later are
+    # named in SCAN_ADDED and counted on the chain where they are found.
+    added = set()
+    if os.environ.get("SCAN_ADDED"):
+        with open(os.environ["SCAN_ADDED"]) as handle:
+            added = {clean(line) for line in handle if line.strip()}
+        unknown = sorted(added - set(flops))
+        if unknown:
+            errors.append("%d added flops not in the netlist, first %s" % (len(unknown), unknown[0]))
+    clk_count = sum(1 for name, root in roots.items() if root == "clk" and name not in added)
+    pclk_count = sum(1 for name, root in roots.items() if root == "pclk" and name not in added)
     expected = [pclk_count]
     for slice_index in range(CHAINS - 1):
         expected.append((slice_index + 1) * clk_count // (CHAINS - 1) - slice_index * clk_count // (CHAINS - 1))
-    print("scan_trace: %d scan flops, %d clk and %d pclk" % (len(flops), clk_count, pclk_count))
+    print("scan_trace: %d scan flops, %d clk and %d pclk, %d added by an ECO"
+          % (len(flops), clk_count, pclk_count, len(added)))
 
     # ------------------------------------------------------------------
     # Chains, from scan_out back to scan_in
@@ -149,6 +159,7 @@ def main():
 
         clocks = sorted(set(roots[name] for name in chain))
         length = len(chain)
+        expected[index] += sum(1 for name in chain if name in added)
         status = "ok"
         if reason:
             status = "broken, " + reason
