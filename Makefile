@@ -20,6 +20,14 @@ RTL      := $(sort $(wildcard rtl/*.v))
 PLATFORM := flow/platform.tcl
 ASAP7    := $(FLOW_HOME)/platforms/asap7
 
+# Release 1.1 is the ECO pol_inv on the release 1.0 database.
+ECO_NAME    := pol_inv
+ECO_DIR     := build/eco/$(ECO_NAME)
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/* tests/formal/*))
+ECO_THREADS := 8
+
 .PHONY: all synth synth_trial floorplan pdn place cts groute droute eco final gds early slvt timing clean \
         test test-model test-lane four-state formal-scan check-floorplan function ci
 .DELETE_ON_ERROR:
@@ -223,9 +231,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp $(BUILD)/6_final.odb
 
 VIEWS := build/views
 
+# The views of the latest release, 1.1, from the ECO's database
 .PHONY: views
-views: $(BUILD)/6_final.gds
-	VIEWS=$(VIEWS) scripts/views.sh
+views: $(ECO_DIR)/6_final.gds
+	BUILD=$(ECO_DIR) VIEWS=$(VIEWS) scripts/views.sh
 
 # ----------------------------------------------------------------------
 # Checks
@@ -279,8 +288,8 @@ test: test-model test-lane four-state formal-scan
 
 # The function checks and the flow to placement run side by side.
 ci:
-	$(MAKE) test
-	$(MAKE) -j2 function ci-flow
+	$(MAKE) test eco-test
+	$(MAKE) -j2 function eco-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: place check-floorplan
@@ -312,15 +321,24 @@ slvt-final: $(BUILD)/6_final.odb
 
 own-checks: four-state-netlist clock-report slvt-final check-floorplan scan-flush bank-latency
 
-# Every level from the committed files to GDS, then the sign-off command,
-# the views with their checks and the project's own checks. A failing view
-# check does not hold back the sign-off command.
+# Release 1.0 from the committed files to GDS and release 1.1 as an ECO
+# on its database, each signed off by the sign-off command and the
+# project's own checks, then the hand-off views of release 1.1 with their
+# checks. The release 1.0 sign-off runs while the ECO is built. A failing
+# check does not hold back the others.
 signoff: gds
 	status=0; \
-	signoff run signoff/tcon_pixel.toml -j 12 --out build/signoff/tcon_pixel || status=1; \
-	$(MAKE) views || status=1; \
+	$(MAKE) -j2 -k signoff-base signoff-eco || status=1; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
+
+signoff-base: gds
+	signoff run signoff/tcon_pixel.toml -j 6 --out build/signoff/tcon_pixel
+
+signoff-eco: eco-final
+	signoff run signoff/tcon_pixel_$(ECO_NAME).toml -j 6 --out build/signoff/tcon_pixel-$(ECO_NAME)
 
 # ----------------------------------------------------------------------
 # Netlist simulation
@@ -349,3 +367,161 @@ pictures: $(BUILD)/4_place.odb $(BUILD)/6_final.odb
 	    $(OPENROAD) -log $(BUILD)/picture_place.log flow/unit_picture.tcl
 	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_RESOLUTION=0.4 PICTURE_OUT=runs/tcon_pixel_route.png \
 	    $(OPENROAD) -log $(BUILD)/picture_route.log flow/picture.tcl
+
+# ----------------------------------------------------------------------
+# ECO pol_inv: sources
+# ----------------------------------------------------------------------
+
+# The release 1.0 sources stay as they are. The ECO's RTL and test
+# changes are patches, applied to a copy of the sources under build.
+
+.PHONY: eco-src eco-function
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_DIR)/src.stamp: FORCE
+	+@mkdir -p $(ECO_DIR) && scripts/stamp.sh $@ $(ECO_PATCHES) $(ECO_COPIED)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The patched model's tests, the scan inversion-mode mutant's proof on the
+# patched scan control, and the release 1.0 bench on the patched RTL
+.PHONY: eco-test
+eco-test: eco-src
+	python3 -m unittest discover -s $(ECO_SRC)/tests -p 'test_*.py'
+	FORMAL_BUILD=$(CURDIR)/$(ECO_DIR)/formal $(ECO_SRC)/tests/formal/run_scan_inv_mode.sh
+	scripts/eco_bench_compat.sh
+
+# The ECO's bench, mutants and coverage, on the patched sources
+eco-function: eco-src
+	signoff run signoff/tcon_pixel_$(ECO_NAME).toml --only lock,design,bench,mutants,coverage \
+	    --out build/signoff_$(ECO_NAME)_function
+
+# ----------------------------------------------------------------------
+# ECO pol_inv: functional patch on the release database
+# ----------------------------------------------------------------------
+
+# The ECO never runs a stage of the base flow again. Its RTL is
+# synthesized by the frozen synthesis script, the differing registers'
+# cones are copied into a copy of the release database, and only the
+# nets whose pins changed are routed again.
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+$(ECO_DIR)/1_synth.stamp: $(ECO_DIR)/src.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(SYNTH_INPUTS)
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp $(ECO_SRC)/applied
+	cd $(ECO_SRC) && SYNTH_NETLIST=$(abspath $@) $(YOSYS) -l $(abspath $(ECO_DIR))/1_synth.log -c $(CURDIR)/flow/synth.tcl
+
+eco-patch: $(ECO_DIR)/patch/patch.tcl
+
+$(ECO_DIR)/patch.stamp: $(ECO_DIR)/1_synth.stamp $(BUILD)/1_synth.stamp FORCE
+	+@scripts/stamp.sh $@ $(filter-out FORCE,$^) eco/functional_patch.py env:FLOW_HOME
+
+$(ECO_DIR)/patch/patch.tcl: $(ECO_DIR)/patch.stamp $(ECO_DIR)/1_synth.v $(BUILD)/1_synth.v
+	python3 eco/functional_patch.py $(BUILD)/1_synth.v $(ECO_DIR)/1_synth.v $(ECO_DIR)/patch $(ECO_NAME) \
+	    | tee $(ECO_DIR)/patch.log
+
+eco-place: $(ECO_DIR)/2_patched.odb
+
+$(ECO_DIR)/2_patched.stamp: $(ECO_DIR)/patch.stamp $(BUILD)/6_final.stamp FORCE
+	+@scripts/stamp.sh $@ $(filter-out FORCE,$^) eco/apply_patch.tcl eco/legalize.tcl $(PLATFORM_INPUTS)
+
+$(ECO_DIR)/2_patched.odb: $(ECO_DIR)/2_patched.stamp $(ECO_DIR)/patch/patch.tcl $(BUILD)/6_final.odb
+	ECO_START=$(BUILD)/6_final.odb ECO_PATCH=$(ECO_DIR)/patch/patch.tcl ECO_OUT=$@ ECO_PREFIX=$(ECO_NAME) \
+	    $(OPENROAD) -log $(ECO_DIR)/2_patched.log eco/apply_patch.tcl
+
+eco-route: $(ECO_DIR)/3_routed.odb
+
+ECO_ROUTE_INPUTS := eco/route_held.sh eco/route_held.tcl eco/route_held_check.tcl eco/held_def.py \
+                    $(PLATFORM_INPUTS) env:ECO_THREADS
+
+$(ECO_DIR)/3_routed.stamp: $(ECO_DIR)/2_patched.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
+
+$(ECO_DIR)/3_routed.odb: $(ECO_DIR)/3_routed.stamp $(ECO_DIR)/2_patched.odb
+	eco/route_held.sh $(ECO_DIR)/2_patched.odb $(ECO_DIR)/2_patched.nets $@ $(ECO_THREADS)
+
+# Repair on extracted parasitics, and a second route when it changed
+# anything
+eco-repair: $(ECO_DIR)/6_eco.odb
+
+$(ECO_DIR)/4_repaired.stamp: $(ECO_DIR)/3_routed.stamp FORCE
+	+@scripts/stamp.sh $@ $< eco/extract.tcl eco/repair.tcl eco/legalize.tcl $(ASAP7)/rcx_patterns.rules \
+	    $(PLATFORM_INPUTS) $(FUNC_INPUTS)
+
+$(ECO_DIR)/4_repaired.odb: $(ECO_DIR)/4_repaired.stamp $(ECO_DIR)/3_routed.odb
+	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_SPEF=$(ECO_DIR)/3_routed.spef \
+	    $(OPENROAD) -log $(ECO_DIR)/3_extract.log eco/extract.tcl
+	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_OUT=$@ ECO_SPEF=$(ECO_DIR)/3_routed.spef ECO_PREFIX=$(ECO_NAME) \
+	    ECO_NETS="$(ECO_DIR)/2_patched.nets $(ECO_DIR)/3_routed_taken.nets" \
+	    $(OPENROAD) -log $(ECO_DIR)/4_repaired.log eco/repair.tcl
+
+$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/4_repaired.odb
+	if [ -s $(ECO_DIR)/4_repaired.nets ]; then \
+	    eco/route_held.sh $(ECO_DIR)/4_repaired.odb $(ECO_DIR)/4_repaired.nets $@ $(ECO_THREADS); \
+	else \
+	    cp $(ECO_DIR)/4_repaired.odb $@; \
+	fi
+
+# Final database, views for sign-off and GDS, with the base flow's own
+# final and GDS scripts
+eco-final: $(ECO_DIR)/6_final.gds
+
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/6_eco.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(FINAL_INPUTS) $(GDS_INPUTS)
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp $(ECO_DIR)/6_eco.odb
+	BUILD=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/6_final.log flow/final.tcl
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	BUILD=$(ECO_DIR) scripts/gds.sh > $(ECO_DIR)/6_gds.log 2>&1 || { tail -20 $(ECO_DIR)/6_gds.log; exit 1; }
+
+.PHONY: eco-synth eco-patch eco-place eco-route eco-repair eco-final
+
+# ----------------------------------------------------------------------
+# ECO pol_inv: checks
+# ----------------------------------------------------------------------
+
+.PHONY: eco-own-checks eco-four-state eco-clock-report eco-slvt eco-check-floorplan eco-scan-flush eco-bank-latency \
+        signoff-base signoff-eco
+
+eco-four-state: $(ECO_DIR)/6_final.odb
+	mkdir -p $(ECO_DIR)/four_state
+	NETLIST_DB=$< NETLIST_OUT=$(ECO_DIR)/four_state/final.v $(OPENROAD) -log $(ECO_DIR)/four_state/netlist.log scripts/write_netlist.tcl
+	scripts/four_state.sh $(ECO_DIR)/four_state/final.v
+
+eco-clock-report: $(ECO_DIR)/6_final.odb
+	status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	    BUILD=$(ECO_DIR) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) -log $(ECO_DIR)/7_clock_$${mode}_$$corner.log \
+	        scripts/clock_report.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+eco-slvt: $(ECO_DIR)/6_final.odb
+	SLVT_INPUT=$< $(OPENROAD) -log $(ECO_DIR)/6_final_slvt.log scripts/slvt_share.tcl
+
+# The placed-design checks, on the ECO's final database against the
+# release floorplan
+eco-check-floorplan: $(ECO_DIR)/6_final.odb
+	CHECK_PLACED_DB=$< CHECK_FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+	    $(OPENROAD) -log $(ECO_DIR)/6_final_check.log scripts/check_floorplan.tcl
+
+eco-scan-flush: $(ECO_DIR)/6_final.odb
+	SCAN_ADDED=$(ECO_DIR)/2_patched.registers scripts/scan_flush.sh $< $(ECO_DIR)/netsim/flush
+
+eco-bank-latency: $(ECO_DIR)/6_final.odb
+	SDF_CORNER=SS scripts/bank_latency.sh $< $(ECO_DIR)/netsim/latency_SS
+	SDF_CORNER=FF scripts/bank_latency.sh $< $(ECO_DIR)/netsim/latency_FF
+
+eco-own-checks: eco-four-state eco-clock-report eco-slvt eco-check-floorplan eco-scan-flush eco-bank-latency

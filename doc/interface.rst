@@ -228,7 +228,10 @@ frame starts at least one period of the frame before it after that frame's
 last line. The start rule, the
 underflow rule and the polarity are given in *tcon_pixel Pixel Path
 Specification*, section 8. ``POL_INV`` of the line's frame inverts
-``sd_pol`` on every line of that frame. At full rate a line takes 405 cycles.
+``sd_pol`` on every line of that frame. After a core reset ``sd_pol`` is 0
+until the first line, whatever ``POL_INV``. With ``POL_INV`` = 1 the first
+line after the reset has polarity 0 as well, so ``sd_pol`` shows no edge at
+that line. At full rate a line takes 405 cycles.
 
 7 APB registers
 ===============

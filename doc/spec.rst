@@ -899,3 +899,62 @@ routed database and the runs after it called for no change of the RTL: the
 misses they found lie in the flow and its constraints. From the freeze on, a
 change of the RTL needs a reason from a report, a review or a failing test,
 named in its commit.
+
+17 Release 1.1
+==============
+
+17.1 Change
+-----------
+
+Release 1.1 adds ``POL_INV`` (``CTRL[2]``) and changes nothing else. The
+field follows ``INV_MODE`` through every stage that carries the frame
+settings, as listed below. Every other field keeps its bits and every
+register of release 1.0 keeps its name.
+
+=========================  ===========================================  ===========================
+Stage                      Register                                     Taken
+=========================  ===========================================  ===========================
+APB register               ``u_apb_regs.pol_inv``                       at a ``CTRL`` write
+Settings crossing          ``cfg_hold[42]``, shadow ``cfg_pol_inv``     with the other settings
+Input frame copy           ``frm_pol_inv``                              at the input's frame start
+Line descriptor            ``g_desc[0..15].entry_pol_inv``              with the line's descriptor
+Scan copy                  ``u_scan_ctrl.frame_pol_inv``                at the frame's first line
+=========================  ===========================================  ===========================
+
+The polarity of each line (section 8.3) and the ``CTRL`` read data take
+the new term. With ``POL_INV`` = 0 every port behaves as in release 1.0.
+
+17.2 Delivery as an ECO
+-----------------------
+
+Release 1.0 stays as it was signed off. Its RTL, testbench, model and flow
+are unchanged, so ``make`` still rebuilds its database exactly. The RTL
+change and the test changes stand as patches in ``eco/pol_inv``, which
+``make`` applies to a copy under ``build``. The steps below then turn a
+copy of the release database into release 1.1, and no stage of the base
+flow runs again.
+
+=====================  ==================================================================
+Step                   Action
+=====================  ==================================================================
+Synthesis              the patched RTL through the frozen synthesis script
+Functional patch       ``eco/functional_patch.py`` compares the two synthesized netlists
+                       register by register with Yosys and takes the fan-in cones of the
+                       registers whose next state differs and of the new registers
+Netlist edit           ``eco/apply_patch.tcl`` copies those cones into the database,
+                       connects them by the names of registers, ports and macro pins,
+                       and removes the gates that the old cones leave without a load
+Placement              each new cell starts beside the cells that it connects to and is
+                       legalized with every other cell locked
+Clock and scan         each new register takes the clock leaf of the nearest register on
+                       its clock and is stitched into that register's chain just ahead
+                       of it
+Routing                only the nets whose pins changed lose their wires and are routed
+                       again
+Repair                 slew, capacitance, setup and hold on extracted parasitics, with
+                       every cell and net outside the ECO held
+=====================  ==================================================================
+
+The sign-off configuration ``tcon_pixel_pol_inv.toml`` (``tcon_pixel-pol_inv``)
+includes the same limits, starts its ``[frozen]`` check from the release
+database and bounds the size of the ECO by goals.

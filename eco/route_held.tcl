@@ -1,0 +1,231 @@
+# ----------------------------------------------------------------------
+# route_held.tcl      ECO routing with every other net held
+# ----------------------------------------------------------------------
+
+set in      $::env(ECO_IN)
+set nets    $::env(ECO_NETS)
+set out     $::env(ECO_OUT)
+set threads $::env(ECO_THREADS)
+set stem    [file rootname $out]
+
+# ----------------------------------------------------------------------
+# Patched database
+# ----------------------------------------------------------------------
+
+# The patched database is read into a database of its own and only the
+# routed nets' wires are written into it, so every other wire stays as it
+# was, bit for bit.
+set patched_db [odb::dbDatabase_create]
+odb::read_db $patched_db $in
+set patched [[$patched_db getChip] getBlock]
+odb::write_def $patched ${stem}_patched.def
+
+# Routed nets
+set file [open $nets r]
+set routed [split [string trim [read $file]] \n]
+close $file
+set taken_file ${stem}_taken.nets
+if {[file exists $taken_file]} {
+    set file [open $taken_file r]
+    set taken [split [string trim [read $file]] \n]
+    close $file
+    lappend routed {*}$taken
+    puts "route_held: [llength $taken] held nets taken up by earlier attempts"
+}
+set file [open ${stem}_routed.nets w]
+puts $file [join $routed \n]
+close $file
+
+# ----------------------------------------------------------------------
+# Scratch design
+# ----------------------------------------------------------------------
+
+# Every net that is not routed becomes a special net whose wiring is its
+# routed shapes. The router treats special wiring as fixed, so it neither
+# reports the held wires' own spacing nor rips them up. The nets are made
+# special in DEF text, so the patched database is never changed by it.
+set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+exec python3 eco/held_def.py $tech_lef ${stem}_patched.def ${stem}_routed.nets ${stem}_held.def >@ stdout
+
+source flow/platform.tcl
+read_def ${stem}_held.def
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# The global router finds clock nets through the timing graph, which needs
+# the clocks of the constraints.
+read_sdc constraints/func.sdc
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -verbose
+
+# A first attempt stops after 10 iterations, which is enough to name the
+# held nets that the new routes run into. On the pol_inv patch the
+# violations against held wires still open then were open at the 18th
+# iteration too. Later attempts use the flow's 40.
+set iterations [expr {[file exists $taken_file] ? 40 : 10}]
+
+utl::teeStringBegin
+set failed [catch {
+    detailed_route \
+        -output_drc      ${stem}_drc.rpt \
+        -droute_end_iter $iterations \
+        -or_seed         1 \
+        -verbose         1
+} message]
+set route_log [utl::teeStringEnd]
+
+# Nets that another attempt takes up as well
+proc take_up {names reason} {
+    global taken_file
+    set file [open $taken_file a]
+    puts $file [join $names \n]
+    close $file
+    puts "route_held: $reason, taking up [llength $names] more nets: $names"
+    exit 3
+}
+
+proc held_net {name} {
+    global block routed
+    set net [$block findNet $name]
+    return [expr {$net ne "NULL" && $name ni $routed && [$net getSigType] ni {POWER GROUND}}]
+}
+
+# A held wire that blocks every access point of a pin stops the router
+# with DRT-1231. The pin's net is taken up, if it is held.
+if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$message ne "DRT-1231" || $pins eq ""} { error $message }
+    set added {}
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $pin]] }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "route_held: no net on pin $pin" }
+        set name [[$iterm getNet] getName]
+        if {![held_net $name]} { error "route_held: routed net $name has no access at $pin" }
+        if {$name ni $added} { lappend added $name }
+    }
+    take_up $added "DRT-1231 at [lmap {match pin} $pins {set pin}]"
+}
+
+# The router cannot move a held wire, so a violation that it leaves between
+# a held and a routed net is cleared by routing the held net again too.
+set file [open ${stem}_drc.rpt r]
+set report [read $file]
+close $file
+set violations [regexp -all -line {^violation type} $report]
+puts "route_held: $violations violations in the router's report"
+if {$violations > 0} {
+    set added {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+        if {[held_net $name] && $name ni $added} { lappend added $name }
+    }
+    if {$added eq ""} { error "route_held: $violations violations left between routed nets" }
+    take_up $added "$violations violations against held nets"
+}
+
+# ----------------------------------------------------------------------
+# Splice
+# ----------------------------------------------------------------------
+
+set patched_tech [$patched_db getTech]
+
+proc target_via {via} {
+    global patched
+    set target [$patched findVia [$via getName]]
+    if {$target eq "NULL"} { error "route_held: via [$via getName] not in the patched database" }
+    return $target
+}
+
+# Width rules of clock nets
+proc target_rule {rule layer} {
+    global patched
+    set name [[$rule getNonDefaultRule] getName]
+    set target [$patched findNonDefaultRule $name]
+    if {$target eq "NULL"} { error "route_held: rule $name not in the patched database" }
+    return [$target getLayerRule $layer]
+}
+
+set decoder [odb::dbWireDecoder]
+set encoder [odb::dbWireEncoder]
+
+# Copies one net's wire from the scratch design into the patched
+# database, op by op, with layers, vias and junctions looked up there.
+# RECT has no Tcl getter, so its four offsets are read from the raw wire.
+proc copy_wire {source target_net} {
+    global patched_tech decoder encoder
+    set old [$target_net getWire]
+    if {$old ne "NULL"} { odb::dbWire_destroy $old }
+    set wire [odb::dbWire_create $target_net]
+    $decoder begin $source
+    $encoder begin $wire
+    set junctions [dict create]
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $op \
+            $odb::dbWireDecoder_PATH {
+                set layer [$patched_tech findLayer [[$decoder getLayer] getName]]
+                set start [list $layer [$decoder getWireType]]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend start [target_rule [$decoder getRule] $layer]
+                }
+                $encoder newPath {*}$start
+            } \
+            $odb::dbWireDecoder_JUNCTION {
+                set layer [$patched_tech findLayer [[$decoder getLayer] getName]]
+                set start [list [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]]
+                if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    lappend start [target_rule [$decoder getRule] $layer]
+                }
+                $encoder newPath {*}$start
+            } \
+            $odb::dbWireDecoder_POINT {
+                lassign [$decoder getPoint] x y
+                dict set junctions $id [$encoder addPoint $x $y]
+            } \
+            $odb::dbWireDecoder_POINT_EXT {
+                lassign [$decoder getPoint_ext] x y ext
+                dict set junctions $id [$encoder addPoint $x $y $ext]
+            } \
+            $odb::dbWireDecoder_TECH_VIA {
+                set via [$patched_tech findVia [[$decoder getTechVia] getName]]
+                dict set junctions $id [$encoder addTechVia $via]
+            } \
+            $odb::dbWireDecoder_VIA {
+                dict set junctions $id [$encoder addVia [target_via [$decoder getVia]]]
+            } \
+            $odb::dbWireDecoder_RECT {
+                set offsets {}
+                for {set index $id} {$index < $id + 4} {incr index} {
+                    lappend offsets [$source getData $index]
+                }
+                $encoder addRect {*}$offsets
+            } \
+            default {
+                error "route_held: wire op $op of [[$source getNet] getName] is not copied"
+            }
+    }
+    $encoder end
+}
+
+set unrouted {}
+foreach name $routed {
+    set source_net [$block findNet $name]
+    set target_net [$patched findNet $name]
+    if {$target_net eq "NULL"} { error "route_held: no net $name in $in" }
+    set source [$source_net getWire]
+    if {$source eq "NULL"} {
+        lappend unrouted $name
+        continue
+    }
+    copy_wire $source $target_net
+}
+puts "route_held: [expr {[llength $routed] - [llength $unrouted]}] wires spliced, [llength $unrouted] nets without wire $unrouted"
+
+odb::write_db $patched_db $out
