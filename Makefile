@@ -25,7 +25,7 @@ ECO_NAME    := pol_inv
 ECO_DIR     := build/eco/$(ECO_NAME)
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_COPIED  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/* tests/formal/*))
+ECO_COPIED  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.hex tests/formal/*))
 ECO_THREADS := 8
 
 .PHONY: all synth synth_trial floorplan pdn place cts groute droute eco final gds early slvt timing clean \
@@ -446,7 +446,7 @@ $(ECO_DIR)/3_routed.stamp: $(ECO_DIR)/2_patched.stamp FORCE
 	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
 
 $(ECO_DIR)/3_routed.odb: $(ECO_DIR)/3_routed.stamp $(ECO_DIR)/2_patched.odb
-	eco/route_held.sh $(ECO_DIR)/2_patched.odb $(ECO_DIR)/2_patched.nets $@ $(ECO_THREADS)
+	eco/route_held.sh $(ECO_DIR)/2_patched.odb $(ECO_DIR)/2_patched.nets $@ $(ECO_THREADS) $(ECO_DIR)/2_patched.cells
 
 # Repair on extracted parasitics, and a second route when it changed
 # anything
@@ -460,18 +460,26 @@ $(ECO_DIR)/4_repaired.odb: $(ECO_DIR)/4_repaired.stamp $(ECO_DIR)/3_routed.odb
 	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_SPEF=$(ECO_DIR)/3_routed.spef \
 	    $(OPENROAD) -log $(ECO_DIR)/3_extract.log eco/extract.tcl
 	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_OUT=$@ ECO_SPEF=$(ECO_DIR)/3_routed.spef ECO_PREFIX=$(ECO_NAME) \
-	    ECO_NETS="$(ECO_DIR)/2_patched.nets $(ECO_DIR)/3_routed_taken.nets" \
+	    ECO_NETS="$(ECO_DIR)/2_patched.nets $(ECO_DIR)/3_routed_taken.nets $(ECO_DIR)/3_routed_covered.nets" \
 	    $(OPENROAD) -log $(ECO_DIR)/4_repaired.log eco/repair.tcl
 
-$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
+$(ECO_DIR)/5_rerouted.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
 	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
 
-$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/4_repaired.odb
+$(ECO_DIR)/5_rerouted.odb: $(ECO_DIR)/5_rerouted.stamp $(ECO_DIR)/4_repaired.odb
 	if [ -s $(ECO_DIR)/4_repaired.nets ]; then \
-	    eco/route_held.sh $(ECO_DIR)/4_repaired.odb $(ECO_DIR)/4_repaired.nets $@ $(ECO_THREADS); \
+	    eco/route_held.sh $(ECO_DIR)/4_repaired.odb $(ECO_DIR)/4_repaired.nets $@ $(ECO_THREADS) $(ECO_DIR)/4_repaired.cells; \
 	else \
 	    cp $(ECO_DIR)/4_repaired.odb $@; \
 	fi
+
+# The router's own pass over the whole database, which checks the held
+# route against every rule and routes again only the nets in a violation
+$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/5_rerouted.stamp FORCE
+	+@scripts/stamp.sh $@ $< eco/route_clean.sh eco/route_clean.tcl $(PLATFORM_INPUTS) env:ECO_THREADS
+
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/5_rerouted.odb
+	eco/route_clean.sh $(ECO_DIR)/5_rerouted.odb $@ $(ECO_THREADS)
 
 # Final database, views for sign-off and GDS, with the base flow's own
 # final and GDS scripts

@@ -21,7 +21,9 @@ the first sign-off runs, and the changed floorplan and power grid (S 12, S 13)
 were reviewed once more by a reviewer who had only the requirements and those
 sections. That review gave FP-1 to FP-6 (section 3). The mirrored top
 macro row that followed run R17 had a review of its own on the same terms,
-which gave FP-7 (section 4).
+which gave FP-7 (section 4). The change of release 1.1 and its delivery as
+an ECO were reviewed on the same terms from the two documents alone, which
+gave PI-1 to PI-5 (section 5).
 
 Severity is high where pixels, lines or frames come out wrong, data is lost
 or the block hangs, and medium where the fault is limited to one corner case,
@@ -305,7 +307,149 @@ pins and views.
      - the floorplan check (pins on the M4 tracks) in every landing's
        checks; trial R18
 
-5 Known weaknesses
+5 Release 1.1
+=============
+
+Release 1.1 adds ``POL_INV`` (S 8.3, S 17, I 6, I 7.2) and delivers it as an
+ECO on the release database (S 17.2). The change and the ECO plan were
+reviewed from the specification and interface documents alone, without the
+RTL, the patches or the flow.
+
+PI-1 to PI-3 have one cause. The netlist edit connects the new cells by the
+names of registers, ports and macro pins, and the enable of a clock gate is
+in no register's fan-in cone, so the gate that the RTL puts a new register
+behind does not reach the database. The clock step then hangs the register
+on the leaf of its nearest register, which can belong to another gate or to
+an ungated branch. The settings, shadow and descriptor registers are gated
+banks (S 11). Moved to another gate, such a register misses its loads.
+Moved to an ungated leaf, it loads in every cycle wherever the RTL keeps its
+load enable only in the gate. The input and scan frame copies
+(``frm_pol_inv``, ``frame_pol_inv``) are exposed in the same way whenever
+their nearest register is on a gate with another enable.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - PI-1
+     - ``POL_INV`` goes from 0 to 1 between frames F and F+1. The first
+       descriptor of F+1 is written to entry k, whose new bit hangs on the
+       leaf of entry k+12's gate. At most ten lines are stored at 1,080
+       pixels, so that entry was last written four lines earlier in frame F,
+       and the scan starts F+1 with ``pol_inv`` = 0 and sends the whole frame
+       uninverted. After a core reset with ``POL_INV`` = 1 the bit of entry 0
+       on entry 12's leaf still holds its reset value, and the first frame is
+       sent uninverted in the same way.
+     - high
+     - No fault in the ECO. A new register takes the leaf of the nearest
+       register whose clock pin is on the same net in the synthesized
+       netlist, so each descriptor bit stays behind its own entry's gate.
+       S 17.2 now says so.
+     - ``equiv`` of ``tcon_pixel-pol_inv`` compares each register's clock
+       source; ``+test=polarity`` in ``gatesim``
+   * - PI-2
+     - ``u_apb_regs.pol_inv`` is placed beside the read mux of
+       ``apb_prdata[2]`` and hangs on the leaf of the ``GEOM`` gate. A
+       ``CTRL`` write of 0x404 then reads back 0x400 and ``sd_pol`` stays
+       uninverted. Where the gated bank takes ``apb_pwdata`` without a mux,
+       a ``GEOM`` write of the defaults (0x099C0087, bit 2 set by ``WIDTH8``
+       = 135) sets ``POL_INV`` instead, so software written for release 1.0
+       sees ``sd_pol`` inverted.
+     - high
+     - No fault. ``u_apb_regs.pol_inv`` is clocked from ``pclk`` itself,
+       like ``inv_mode``, and its write enable is in its copied fan-in
+       cone.
+     - ``equiv`` (clocks and next state); ``+test=pol_reset``
+   * - PI-3
+     - ``cfg_hold[42]`` hangs on the ungated leaf of the handshake's request
+       flop and follows ``u_apb_regs.pol_inv`` one ``pclk`` edge later. With
+       ``CTRL`` = 0x402 in a copy, a write of 0x404 changes the bit while the
+       request is up. The shadow then takes ``POL_INV`` = 1 with ``INV_MODE``
+       = 1, a set never written (I 10 allows no mix), or goes metastable when
+       the change meets its capture edge, and a frame start before the next
+       copy runs with it. On the leaf of another gate the bit misses its
+       load, and ``POL_INV`` = 1 reaches the core only after a write that
+       opens that gate. The shadow bit ``cfg_pol_inv`` on an ungated ``clk``
+       leaf fails in the same way.
+     - high
+     - No fault. ``cfg_hold[42]`` takes the leaf of ``cfg_clock`` beside
+       the other ``cfg_hold`` bits, and ``cfg_pol_inv`` that of the
+       shadow gate, as the synthesized netlist clocks them.
+     - ``equiv`` (clocks); ``crossings`` (``cfg_hold`` is qualified);
+       ``+test=pol_meet``
+   * - PI-4
+     - Every ASAP7 scan flop (``SDFHx*``, ``SDFLx*``) has only a QN output
+       and inverts its scan input. The 19 new ``clk`` registers are spread
+       over chains 1 to 15 by placement, so at least one chain takes an odd
+       number of them and the bits shifted through it reach ``scan_out``
+       inverted, and chain 0 takes both new ``pclk`` registers and becomes
+       two registers longer. The chain test and patterns of release 1.0
+       then fail with ``POL_INV`` = 0, against the statement of S 17.1 that
+       every port behaves as in release 1.0, and S 17.2 gives neither the
+       new lengths nor a step that regenerates the chain description and
+       patterns.
+     - medium
+     - Accepted. The chains are longer and their parity changes, so the
+       chip's scan patterns must be generated again for release 1.1. The
+       integration notes give the new lengths, and S 17.1 limits the
+       statement of equal behaviour to the functional mode.
+     - scan flush of release 1.1 on all 16 chains, with the added
+       registers counted
+   * - PI-5
+     - The routing step reroutes the changed nets with every other net's
+       wires kept, which is the incremental mode that stopped on DRT-1231 in
+       runs R14, R15 and R17 (section 6). A kept wire end on a pin that
+       crosses a worker's box edge stops this reroute in the same way. The
+       release flow avoids it only by routing the whole block again, and
+       S 17.2 gives no measure against it.
+     - medium
+     - The changed nets are routed in a scratch design in which every
+       other net is special wiring, so no kept wire end can stop that
+       route. Held wires over new cells and held nets in a violation are
+       routed as well, and a last pass of the router over the whole
+       database takes up the net of any pin that DRT-1231 names.
+     - run R22
+
+The areas below were worked through and held.
+
+With each new register on its own bank's gate, the settings path held for a
+``CTRL`` write racing the handshake (a second copy follows it), a ``CTRL``
+write meeting the input's frame start (the shadow changes on one edge, so
+the frame takes either set), ``INV_MODE`` and ``POL_INV`` written together,
+and a settings write during a frame.
+
+Lines of the old frame still in the ring, a frame cut short with a
+``POL_INV`` change behind it, underflows until the next first-of-frame line
+and the descriptor FIFO at 16 lines held, because the bit travels in every
+descriptor, the scan reads it only at a first-of-frame line, and the 33rd bit
+changes neither the reservation nor the 16-entry limit.
+
+A core reset alone in mid-frame with ``POL_INV`` = 1 held (``sd_pol`` is 0
+until the first line and that line has polarity 0 as well, as I 6 states),
+and so did an APB reset alone (the frame in flight keeps ``POL_INV`` = 1 from
+its descriptors and the next frame takes the default). A ``dsi_sof`` that
+comes before the copy sent after a core reset gives one frame with
+``POL_INV`` = 0, which is the order-free outcome that I 10 gives every
+setting.
+
+With ``POL_INV`` = 0 the functional ports held: ``CTRL`` bit 2 reads 0 as in
+release 1.0, the reset value is 0, and ``sd_pol`` keeps its register with an
+XOR of 0 added in front of it.
+
+The stitching itself held. A new register never becomes the last of its
+chain, so no chain comes to end on a synchronizer's first flop and no path
+to ``scan_out`` changes, and the short link into the register behind it
+stays on one leaf like the links that the reorder of S 9 already makes, with
+hold repaired on the new nets.
+
+6 Known weaknesses
 ==================
 
 The weaknesses below were found by the mutant runs, by the sign-off runs,
@@ -368,8 +512,9 @@ by the flow's trials or by reasoning. The last column gives their state.
        whose test enable is held at 1, so the block's own shift timing, the
        shift timing models and the clock report in shift leave the gated
        registers untimed. The sign-off command times them.
-     - views checks, clock report
-     - open, stated in the integration notes
+     - views checks, clock report, minimal case of run R21
+     - fixed for the views and the clock report, which mark the test
+       enable of such a gate as don't-care (run R21)
    * - Each level-1 trunk net of ``clk`` drove two level-2 buffers and four
        gate buffers spread over 89 um, and legalization had moved trunk
        buffers in the full channel by up to 37 um, so one routed trunk net

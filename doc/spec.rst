@@ -922,7 +922,11 @@ Scan copy                  ``u_scan_ctrl.frame_pol_inv``                at the f
 =========================  ===========================================  ===========================
 
 The polarity of each line (section 8.3) and the ``CTRL`` read data take
-the new term. With ``POL_INV`` = 0 every port behaves as in release 1.0.
+the new term. With ``POL_INV`` = 0 every port behaves as in release 1.0 in
+the functional mode. The scan chains that take the new registers are
+longer, and the parity of some of them changes, so the chip's scan patterns
+must be generated again for release 1.1 (the integration notes give the
+chains).
 
 17.2 Delivery as an ECO
 -----------------------
@@ -946,14 +950,26 @@ Netlist edit           ``eco/apply_patch.tcl`` copies those cones into the datab
                        and removes the gates that the old cones leave without a load
 Placement              each new cell starts beside the cells that it connects to and is
                        legalized with every other cell locked
-Clock and scan         each new register takes the clock leaf of the nearest register on
-                       its clock and is stitched into that register's chain just ahead
-                       of it
-Routing                only the nets whose pins changed lose their wires and are routed
-                       again
+Clock and scan         each new register takes the clock leaf of the nearest register
+                       that the synthesized netlist clocks from the same net (the same
+                       clock gate or clock port), and is stitched into that register's
+                       chain just ahead of it
+Routing                the nets whose pins changed, and the held nets whose wires lie
+                       over a new cell on a layer that the cell uses, are routed in a
+                       scratch design in which every other net is special wiring, and
+                       their wires are copied back; a held net in a violation is routed
+                       in the next attempt as well
 Repair                 slew, capacitance, setup and hold on extracted parasitics, with
-                       every cell and net outside the ECO held
+                       every cell and net outside the ECO held, and the repaired nets
+                       routed in the same way
+Last route pass        the router's own pass over the whole database checks every rule
+                       against the held wires and routes again only nets in a
+                       violation; a pin that DRT-1231 names has its net taken up in the
+                       next attempt
 =====================  ==================================================================
+
+The router skips some rules against special wiring (corner spacing on M2
+and M3, end-of-line keep-out), which is why the last pass is needed.
 
 The sign-off configuration ``tcon_pixel_pol_inv.toml`` (``tcon_pixel-pol_inv``)
 includes the same limits, starts its ``[frozen]`` check from the release

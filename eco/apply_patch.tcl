@@ -90,7 +90,17 @@ proc net_of {ref} {
         port {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} { eco_fail "no port $name" }
-            return [$bterm getNet]
+            set net [$bterm getNet]
+
+            # Logic hangs behind the port's own input buffer.
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+                }
+            }
+            return $net
         }
         pin {
             return [pin_net $name $pin]
@@ -272,6 +282,9 @@ for {set pass 0} {$pass < 20 && [llength $waiting] > 0} {incr pass} {
 if {[llength $waiting] > 0} { eco_fail "[llength $waiting] new cells have no placed neighbour" }
 
 set moved_fill [eco_legalize $new_insts ${prefix}_FILL_]
+set file [open [file rootname $out].cells w]
+foreach inst $new_insts { puts $file [$inst getName] }
+close $file
 puts "apply_patch: $moved_fill fill cells gave way to new cells"
 
 # ----------------------------------------------------------------------

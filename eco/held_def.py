@@ -2,11 +2,15 @@
 # ----------------------------------------------------------------------
 # held_def.py         DEF with every held net turned into a special net
 # ----------------------------------------------------------------------
-"""Usage: held_def.py TECH_LEF IN_DEF NETS_FILE OUT_DEF
+"""Usage: held_def.py TECH_LEF IN_DEF NETS_FILE OUT_DEF [CELL_BOXES COVERED_NETS]
 
 Every net of IN_DEF that is not named in NETS_FILE is written to the
 SPECIALNETS section, its regular wiring given as special wiring of the
-same geometry. The named nets stay in NETS, without wiring.
+same geometry. The named nets stay in NETS, without wiring. With
+CELL_BOXES (one new cell a line: x1 y1 x2 y2 in DEF units and the metal
+layers that the cell uses), a net with wiring or a via on one of those
+layers over the cell is routed as well, and its name is written to
+COVERED_NETS.
 """
 
 import sys
@@ -243,10 +247,62 @@ def section(lines, name):
     return start, end
 
 
+# ----------------------------------------------------------------------
+# Held wires over new cells
+# ----------------------------------------------------------------------
+
+# A held wire on a layer that a new cell uses, where the cell now stands,
+# would short the cell's shapes or block their access, and the router
+# cannot move it. Boxes are taken with this margin, in DEF units, for via
+# enclosure and spacing.
+MARGIN = 60
+
+
+def over_cells(paths, via_layers, boxes):
+    """True where a path on a layer that a cell uses, or a via that lands
+    on such a layer, lies over the cell's box."""
+    for path in paths:
+        words = path.split()
+        layer = words[0]
+        if words[1] == "0" and words[-1] not in (")",):
+            layers = set(via_layers.get(words[-1], []))
+            x, y = int(words[3]), int(words[4])
+            for x1, y1, x2, y2, cell_layers in boxes:
+                if layers & cell_layers and x1 <= x <= x2 and y1 <= y <= y2:
+                    return True
+            continue
+        if not any(layer in box[4] for box in boxes):
+            continue
+        width = int(words[1])
+        points = [int(word) for word in words[2:] if word not in ("(", ")")]
+        ax, ay, a_ext, bx, by, b_ext = points
+        half = width // 2
+        if ay == by:
+            low, high = min(ax, bx) - max(a_ext, b_ext), max(ax, bx) + max(a_ext, b_ext)
+            box = (low, ay - half, high, ay + half)
+        else:
+            low, high = min(ay, by) - max(a_ext, b_ext), max(ay, by) + max(a_ext, b_ext)
+            box = (ax - half, low, ax + half, high)
+        for x1, y1, x2, y2, cell_layers in boxes:
+            if layer in cell_layers and box[0] <= x2 and x1 <= box[2] and box[1] <= y2 and y1 <= box[3]:
+                return True
+    return False
+
+
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 7):
         sys.exit(__doc__)
-    lef_path, in_path, nets_path, out_path = sys.argv[1:]
+    lef_path, in_path, nets_path, out_path = sys.argv[1:5]
+    boxes = []
+    if len(sys.argv) == 7:
+        with open(sys.argv[5]) as boxes_file:
+            for line in boxes_file:
+                words = line.split()
+                if not words:
+                    continue
+                x1, y1, x2, y2 = (int(value) for value in words[:4])
+                boxes.append((x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, y2 + MARGIN, set(words[4:])))
+    covered = []
 
     with open(nets_path) as nets_file:
         routed = {name.strip() for name in nets_file if name.strip()}
@@ -285,6 +341,10 @@ def main():
             head, use, paths = converter.net(tokens[:-1])
         except DefError as error:
             sys.exit(f"held_def: net {name}: {error}")
+        if boxes and use not in ("POWER", "GROUND") and over_cells(paths, via_layers, boxes):
+            covered.append(name)
+            kept.append(unrouted_entry(tokens))
+            continue
         text = "    " + " ".join(head)
         if use:
             text += f" + USE {use}"
@@ -304,7 +364,11 @@ def main():
     out += kept + lines[nets_end:]
     with open(out_path, "w") as out_file:
         out_file.writelines(out)
-    print(f"held_def: {len(held)} nets held as special, {len(found)} left to route")
+    if len(sys.argv) == 7:
+        with open(sys.argv[6], "w") as covered_file:
+            covered_file.write("".join(name + "\n" for name in covered))
+    print(f"held_def: {len(held)} nets held as special, {len(found)} left to route, "
+          f"{len(covered)} more over new cells")
 
 
 if __name__ == "__main__":

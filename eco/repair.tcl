@@ -72,8 +72,10 @@ report_checks -path_delay min -group_path_count 3 -format end
 
 if {$setup >= 0 && $hold >= 0 && $slew == 0 && $cap == 0} {
     puts "repair: nothing to repair"
-    set file [open [file rootname $out].nets w]
-    close $file
+    foreach suffix {nets cells} {
+        set file [open [file rootname $out].$suffix w]
+        close $file
+    }
     write_db $out
     exit
 }
@@ -114,12 +116,14 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Gain buffering is left out, since it inserts buffers ahead of the loads
+# of a net and stops where a load is held.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -buffer_gain 0
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -buffer_gain 0
 
 # New and resized cells are legalized with every other cell held.
 set changed_insts {}
@@ -132,6 +136,9 @@ foreach inst [$block getInsts] {
 }
 puts "repair: [llength $changed_insts] cells added or resized"
 set moved_fill [eco_legalize $changed_insts ${prefix}_REPAIR_FILL_]
+set file [open [file rootname $out].cells w]
+foreach inst $changed_insts { puts $file [$inst getName] }
+close $file
 puts "repair: $moved_fill fill cells gave way"
 
 set file [open [file rootname $out].nets w]

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------
 # route_held.sh       ECO routing of listed nets, attempts and check
 # ----------------------------------------------------------------------
-# Usage: eco/route_held.sh IN.odb NETS OUT.odb THREADS
+# Usage: eco/route_held.sh IN.odb NETS OUT.odb THREADS [CELLS]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,8 +10,9 @@ in="$1"
 nets="$2"
 out="$3"
 threads="$4"
+export ECO_CELLS="${5:-}"
 stem="${out%.odb}"
-rm -f "${stem}_taken.nets" "$out"
+rm -f "${stem}_taken.nets" "${stem}_covered.nets" "$out"
 
 # Each attempt that stops on DRT-1231, or leaves violations against held
 # wires, names the held nets that the next attempt routes as well.

@@ -45,7 +45,52 @@ close $file
 # reports the held wires' own spacing nor rips them up. The nets are made
 # special in DEF text, so the patched database is never changed by it.
 set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-exec python3 eco/held_def.py $tech_lef ${stem}_patched.def ${stem}_routed.nets ${stem}_held.def >@ stdout
+set held_args [list $tech_lef ${stem}_patched.def ${stem}_routed.nets ${stem}_held.def]
+
+# Held wires over a new or resized cell are routed again as well, since
+# they would short its pins: those on M1 over every such cell, and those
+# on M2 over a cell that has M2 shapes of its own (flops, clock gates and a
+# few wide gates).
+proc master_layers {master} {
+    set layers {M1}
+    foreach box [$master getObstructions] {
+        lappend layers [[$box getTechLayer] getName]
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+    return [lsort -unique [lsearch -all -inline -regexp $layers {^M[12]$}]]
+}
+
+if {[info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) ne ""} {
+    set file [open $::env(ECO_CELLS) r]
+    set boxes [open ${stem}_cells.boxes w]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} continue
+        set inst [$patched findInst $name]
+        if {$inst eq "NULL"} { error "route_held: no cell $name in $in" }
+        set box [$inst getBBox]
+        puts $boxes "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [master_layers [$inst getMaster]]"
+    }
+    close $boxes
+    close $file
+    lappend held_args ${stem}_cells.boxes ${stem}_covered.nets
+}
+exec python3 eco/held_def.py {*}$held_args >@ stdout
+if {[file exists ${stem}_covered.nets]} {
+    set file [open ${stem}_covered.nets r]
+    set covered [split [string trim [read $file]] \n]
+    close $file
+    lappend routed {*}$covered
+    puts "route_held: [llength $covered] held nets over new cells routed as well"
+    set file [open ${stem}_routed.nets w]
+    puts $file [join $routed \n]
+    close $file
+}
 
 source flow/platform.tcl
 read_def ${stem}_held.def
