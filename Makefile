@@ -463,23 +463,15 @@ $(ECO_DIR)/4_repaired.odb: $(ECO_DIR)/4_repaired.stamp $(ECO_DIR)/3_routed.odb
 	    ECO_NETS="$(ECO_DIR)/2_patched.nets $(ECO_DIR)/3_routed_taken.nets $(ECO_DIR)/3_routed_covered.nets" \
 	    $(OPENROAD) -log $(ECO_DIR)/4_repaired.log eco/repair.tcl
 
-$(ECO_DIR)/5_rerouted.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
+$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
 	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
 
-$(ECO_DIR)/5_rerouted.odb: $(ECO_DIR)/5_rerouted.stamp $(ECO_DIR)/4_repaired.odb
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/4_repaired.odb
 	if [ -s $(ECO_DIR)/4_repaired.nets ]; then \
 	    eco/route_held.sh $(ECO_DIR)/4_repaired.odb $(ECO_DIR)/4_repaired.nets $@ $(ECO_THREADS) $(ECO_DIR)/4_repaired.cells; \
 	else \
 	    cp $(ECO_DIR)/4_repaired.odb $@; \
 	fi
-
-# The router's own pass over the whole database, which checks the held
-# route against every rule and routes again only the nets in a violation
-$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/5_rerouted.stamp FORCE
-	+@scripts/stamp.sh $@ $< eco/route_clean.sh eco/route_clean.tcl $(PLATFORM_INPUTS) env:ECO_THREADS
-
-$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/5_rerouted.odb
-	eco/route_clean.sh $(ECO_DIR)/5_rerouted.odb $@ $(ECO_THREADS)
 
 # Final database, views for sign-off and GDS, with the base flow's own
 # final and GDS scripts

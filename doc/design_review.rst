@@ -412,9 +412,10 @@ The findings are listed below.
      - medium
      - The changed nets are routed in a scratch design in which every
        other net is special wiring, so no kept wire end can stop that
-       route. Held wires over new cells and held nets in a violation are
-       routed as well, and a last pass of the router over the whole
-       database takes up the net of any pin that DRT-1231 names.
+       route. Held wires over new cells, held nets in a violation and
+       the net of a pin that DRT-1231 names are routed as well. The
+       router does not check corner spacing against special wiring, and
+       those spacings stay open (S 17.2).
      - run R22
 
 The areas below were worked through and held.

@@ -957,20 +957,45 @@ Clock and scan         each new register takes the clock leaf of the nearest reg
 Routing                the nets whose pins changed, and the held nets whose wires lie
                        over a new cell on a layer that the cell uses, are routed in a
                        scratch design in which every other net is special wiring, and
-                       their wires are copied back; a held net in a violation is routed
-                       in the next attempt as well
+                       their wires are copied back; a held net in a violation, or on a
+                       pin that DRT-1231 names, is routed in the next attempt as well
 Repair                 slew, capacitance, setup and hold on extracted parasitics, with
-                       every cell and net outside the ECO held, and the repaired nets
-                       routed in the same way
-Last route pass        the router's own pass over the whole database checks every rule
-                       against the held wires and routes again only nets in a
-                       violation; a pin that DRT-1231 names has its net taken up in the
-                       next attempt
+                       every net outside the ECO held, and the repaired nets routed in
+                       the same way
 =====================  ==================================================================
 
-The router skips some rules against special wiring (corner spacing on M2
-and M3, end-of-line keep-out), which is why the last pass is needed.
+The router does not check corner-to-corner spacing on M2 and M3 against
+special wiring, so the held route can leave such spacings between a routed
+and a held wire, which sign-off then reports (run R22). A held clock net
+that is routed again moves the clock arrival of the registers behind it,
+which cost up to 4.2 ps of hold at FF in run R22.
 
 The sign-off configuration ``tcon_pixel_pol_inv.toml`` (``tcon_pixel-pol_inv``)
 includes the same limits, starts its ``[frozen]`` check from the release
 database and bounds the size of the ECO by goals.
+
+17.3 Measured results
+---------------------
+
+Run R22 built release 1.1 on the database of run R20, step by step in
+scratch folders. It does not pass sign-off. The figures below are the
+sign-off command's and the project's own checks' on its database.
+
+=======================================  ==================  ======================
+Target                                   Limit               R22
+=======================================  ==================  ======================
+Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack
+Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)
+Routing and DRC                          clean               103 and 68 corner
+                                                             spacings on M2 and M3
+LVS, equivalence, frozen placement       pass                pass
+Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF
+Cells, synthesized and placed            \-                  25,307 and 28,339
+SLVT share                               32% or less         8.2%
+Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)
+``clk`` register skew at SS              94 ps               69.2 ps
+``clk`` insertion at SS                  470 ps              410.3 ps
+Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 ps)
+Clock slew at register pins, TT          60 ps               54.1 ps
+Clock tree slew, SS, TT and FF           60 ps               58.8 ps
+=======================================  ==================  ======================

@@ -254,13 +254,16 @@ def section(lines, name):
 # A held wire on a layer that a new cell uses, where the cell now stands,
 # would short the cell's shapes or block their access, and the router
 # cannot move it. Boxes are taken with this margin, in DEF units, for via
-# enclosure and spacing.
+# enclosure and spacing. A clock net is taken only where it crosses the
+# cell itself: the new registers stand beside the register whose leaf they
+# share, and routing that leaf again would move its clock arrival.
 MARGIN = 60
 
 
-def over_cells(paths, via_layers, boxes):
+def over_cells(paths, via_layers, boxes, margin):
     """True where a path on a layer that a cell uses, or a via that lands
-    on such a layer, lies over the cell's box."""
+    on such a layer, lies over the cell's box widened by the margin."""
+    boxes = [(x1 - margin, y1 - margin, x2 + margin, y2 + margin, layers) for x1, y1, x2, y2, layers in boxes]
     for path in paths:
         words = path.split()
         layer = words[0]
@@ -301,7 +304,7 @@ def main():
                 if not words:
                     continue
                 x1, y1, x2, y2 = (int(value) for value in words[:4])
-                boxes.append((x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, y2 + MARGIN, set(words[4:])))
+                boxes.append((x1, y1, x2, y2, set(words[4:])))
     covered = []
 
     with open(nets_path) as nets_file:
@@ -341,7 +344,8 @@ def main():
             head, use, paths = converter.net(tokens[:-1])
         except DefError as error:
             sys.exit(f"held_def: net {name}: {error}")
-        if boxes and use not in ("POWER", "GROUND") and over_cells(paths, via_layers, boxes):
+        margin = 0 if use == "CLOCK" else MARGIN
+        if boxes and use not in ("POWER", "GROUND") and over_cells(paths, via_layers, boxes, margin):
             covered.append(name)
             kept.append(unrouted_entry(tokens))
             continue

@@ -52,12 +52,15 @@ foreach file_name [split $eco_net_files] {
 }
 puts "repair: [dict size $eco_nets] ECO nets"
 
-# The cells that the repair may change: those that the patch added and
-# the drivers of the ECO's nets. Everything else is held.
+# The cells that the repair may change are those on the ECO's nets, its
+# own cells, their drivers and their loads. A load is left free only
+# because the resizer will not put a buffer ahead of a held load
+# (RSZ-3006); every other net is held, so a load can gain a buffer but no
+# other net changes. Everything else is held.
 set free_insts {}
 dict for {name net} $eco_nets {
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set free_insts [[$iterm getInst] getName] 1 }
+        dict set free_insts [[$iterm getInst] getName] 1
     }
 }
 
@@ -116,14 +119,12 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Gain buffering is left out, since it inserts buffers ahead of the loads
-# of a net and stops where a load is held.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15 -buffer_gain 0
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-repair_design -slew_margin 15 -cap_margin 15 -buffer_gain 0
+repair_design -slew_margin 15 -cap_margin 15
 
 # New and resized cells are legalized with every other cell held.
 set changed_insts {}

@@ -18,7 +18,7 @@ rm -f "${stem}_taken.nets" "${stem}_covered.nets" "$out"
 # wires, names the held nets that the next attempt routes as well.
 attempts=6
 for attempt in $(seq 1 $attempts); do
-    ECO_IN="$in" ECO_NETS="$nets" ECO_OUT="$out" ECO_THREADS="$threads" \
+    ECO_IN="$in" ECO_NETS="$nets" ECO_OUT="$out" ECO_THREADS="$threads" ECO_ATTEMPT="$attempt" \
         openroad -exit -no_init -threads "$threads" -log "${stem}_$attempt.log" eco/route_held.tcl \
         > "${stem}_$attempt.out" 2>&1
     status=$?

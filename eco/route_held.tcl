@@ -27,7 +27,7 @@ close $file
 set taken_file ${stem}_taken.nets
 if {[file exists $taken_file]} {
     set file [open $taken_file r]
-    set taken [split [string trim [read $file]] \n]
+    set taken [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] {}]
     close $file
     lappend routed {*}$taken
     puts "route_held: [llength $taken] held nets taken up by earlier attempts"
@@ -112,7 +112,7 @@ global_route -verbose
 # held nets that the new routes run into. On the pol_inv patch the
 # violations against held wires still open then were open at the 18th
 # iteration too. Later attempts use the flow's 40.
-set iterations [expr {[file exists $taken_file] ? 40 : 10}]
+set iterations [expr {$::env(ECO_ATTEMPT) > 1 ? 40 : 10}]
 
 utl::teeStringBegin
 set failed [catch {
@@ -128,12 +128,14 @@ set route_log [utl::teeStringEnd]
 proc take_up {names reason} {
     global taken_file
     set file [open $taken_file a]
-    puts $file [join $names \n]
+    foreach name $names { puts $file $name }
     close $file
     puts "route_held: $reason, taking up [llength $names] more nets: $names"
     exit 3
 }
 
+# A held clock net in a violation is taken up as well, although routing it
+# again moves the clock arrival of the registers behind it (run R22).
 proc held_net {name} {
     global block routed
     set net [$block findNet $name]

@@ -38,6 +38,8 @@ R17     2026-12-25  ba5fe92     sign-off      +2.6      0           -0.526     0
 R18     2026-12-25  ba5fe92     global route  +10.5     0           +10.0      0         \-     28,096
 R19     2026-12-26  ba5fe92     sign-off      +43.9     0           +1.8       0         0      28,132
 R20     2026-12-26  ba5fe92     sign-off      +43.9     0           +1.8       0         0      28,132
+R21     2026-12-26  ba5fe92     views         \-        \-          \-         \-        \-     \-
+R22     2026-12-26  ECO patch   sign-off      +26.0     0           -4.2       \-        68     28,339
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -67,7 +69,12 @@ is the sign-off command's placed cells. R18's figures are those of its trial
 build folder; its figures are the sign-off command's on its final database,
 and its cell count is the SLVT script's. R20 ran from a clean checkout at
 commit ``5a44998`` into an empty build folder, with R19's flow, and gave
-the same figures.
+the same figures. R21 wrote the views of R20's database again with the
+shift models fixed. R22 is the ECO of release 1.1 on R20's database, with
+the RTL frozen at ``ba5fe92`` and the patch of ``eco/pol_inv``, made step
+by step in scratch folders; its figures are the sign-off command's, its DRC
+count the corner spacings that the deck reads, and its cell count the
+sign-off command's placed cells.
 
 2 Records
 =========
@@ -97,6 +104,8 @@ R17     ``R17_release_candidate.rst``                no release: four misses, EC
 R18     ``R18_mirror_and_tree_trials.rst``           top row mirrored, tree and ECO changes taken
 R19     ``R19_closure_run.rst``                      every check passes; pending list emptied
 R20     ``R20_release_run.rst``                      release 1.0: SIGNOFF PASS from an empty folder
+R21     ``R21_shift_model_arcs.rst``                 shift models with the arcs of every scan port
+R22     ``R22_eco_trials.rst``                       release 1.1 not signed off: corner spacings, hold
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

@@ -58,3 +58,28 @@ except = [
 reason = """POL_INV adds 21 registers, each clocked from the leaf of the nearest \
 register on its clock, and the functional patch of apb_prdata[2] and \
 mark_pol[0] leaves six gates of their old cones without a load"""
+
+# ----------------------------------------------------------------------
+# Size of the ECO
+# ----------------------------------------------------------------------
+
+# From run R22: the patch adds 186 gates and 21 registers and its repair
+# 6 buffers; it removes the 6 dead gates of the two old cones; no kept cell
+# moves. The first route took the 333 nets whose pins changed, the 179
+# held nets over new cells and 18 held nets in a violation of its first
+# attempt; the repair's route took 17 nets; 534 nets differ in all.
+[[goal]]
+figure = "cells_added"
+max    = 213
+
+[[goal]]
+figure = "cells_removed"
+max    = 6
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 534

@@ -4,42 +4,61 @@
 
 ![Routed layout of run R19](runs/tcon_pixel_route.png)
 
-The block **passes sign-off**, and this is **release 1.0**, commit `5a44998`. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 passed) and every own check passed (`runs/R20_release_run.rst`). Its flow is that of run R19 (commit `324158d`), the first run to pass every check, whose verdict was FAIL only on the stale pending rows of run R17 (`runs/R19_closure_run.rst`). Both runs gave the same figures.
+Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
+
+Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not signed off**. Its trial on R20's database (run R22, `runs/R22_eco_trials.rst`) passes 26 checks of its own sign-off configuration `tcon_pixel-pol_inv`. Routing and DRC fail on corner-to-corner spacings on M2 and M3 where rerouted nets meet kept wires, slack fails on hold at FF by up to 4.2 ps, and nothing is recorded for release 1.1 yet. Each of these is listed in `signoff/pending`. No release run of 1.1 from a clean checkout has been made, so release 1.1 has no commit of its own yet.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run and commit that gave it. Run R19 gave the same figures as R20. Run records are in `runs/`.
+The table gives each target of the specification against the measured figure and the run that gave it. R22 is the ECO on R20's database, made step by step in scratch folders. Run records are in `runs/`.
 
-| Target | Specification | R20, release 1.0 (`5a44998`) | R17 (`11a6981`, ECO left out) |
+| Target | Specification | R20, release 1.0 (`5a44998`) | R22, release 1.1 trial |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (28 passed) | OPEN, 3 misses |
-| Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes |
-| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +2.6 ps |
-| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | -0.526 ps at 1 endpoint (FF) |
+| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | FAIL: 26 passed; routing, drc, slack and record fail (`signoff/pending`) |
+| Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
+| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +26.0 ps |
+| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | -3.4 ps (func, FF, SRAM `we_in`) and -4.2 ps (shift, FF); SS and TT met |
 | Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 |
-| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | the same |
-| Size | about 50,000 cells after scan | 24,934 synthesized; 28,132 placed | 24,934; 28,871 |
-| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same |
-| Starting utilization | 54% | 54.00% | 54.00% |
-| SLVT share | <= 32% of cells | 8.0% | 7.7% |
-| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | VDD 1.56%, VSS 1.83% |
-| Power at full rate | about 97 mW planned | 130.9 mW (TT, workload; SRAM figures are estimates) | 131.1 mW |
-| Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | 33 pins over 0.32 ns |
-| Clock slew at registers, TT | <= 60 ps | 41.6 ps | 104.2 ps at 3 pins |
-| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 24.3 ps |
-| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 88.2 ps, 357.5 to 445.7 ps |
-| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS (47.9 TT, 47.1 FF) | 26 pins over at SS |
-| Hold buffers | | 1,453 (tree 1,073, global route 379, ECO 1) | 1,820 |
-| DRC, LVS | clean | pass | pass |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass; the survivor is proved equivalent by `make formal-scan` | pass |
+| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
+| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,339 placed |
+| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same (frozen) |
+| Starting utilization | 54% | 54.00% | the same (frozen) |
+| SLVT share | <= 32% of cells | 8.0% | 8.2% |
+| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | 1.83% on the worse rail (VSS) |
+| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (`scripts/power_parts.tcl` at TT, 48 + 9 + 3.78 + 4.33) |
+| Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | passes |
+| Clock slew at registers, TT | <= 60 ps | 41.6 ps | 54.1 ps |
+| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 40.9 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
+| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 69.2 ps, 341.0 to 410.3 ps |
+| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 58.8 ps worst (`pclk`, SS) |
+| DRC, LVS | clean | pass | LVS passes; DRC 68 corner spacings on M2 and M3 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass | pass: 30 of 30 and 19 of 20; 100% lines, 99.4% branches |
+
+The power by part is the specification's fixed estimates for the 22 macros (57 mW) and the logic and clock network from `report_power` at TT on the workload's activity. The `signoff` power figure (130.9 mW for R20) also counts the placeholder energies of the SRAM views (65.7 mW), which carry no real power (integration notes 10.4). The static drop was judged at that higher figure, so the drop result stands.
+
+The ECO's own figures on R20's database are given below.
+
+| ECO figure | R22 |
+|---|---|
+| Registers changed, added, removed | 2, 21, 0 (functional patch of the two synthesized netlists) |
+| Cells added, removed, moved, resized | 213 added (207 of the patch, 6 of the repair), 6 removed, 0 moved, 0 resized |
+| Nets routed again | 534 (333 whose pins changed, 179 kept nets over new cells, 18 in a violation, 17 of the repair, with overlaps) |
+| Run time | about 32 min from synthesis to GDS, of which the two held routes take about 24 min on 8 threads, against about 1 h 20 min from synthesis to GDS for the whole flow (run R20) |
 
 ## Status
 
-Closed: every target of the specification in runs R19 and R20, with the 3.97:1 outline and its review (FP-1 to FP-6), the mirrored top macro row and its review (FP-7), the designed `clk` tree, the VDD drop, port-register skew, the ECO stage (which now routes the whole block again after its repair), make stages keyed on the content of their inputs, the surviving mutant proved equivalent, the hand-off views with their own checks (all passing on R20's views) and the integration notes for both neighbours.
+Closed for release 1.0: every target of the specification in runs R19 and R20.
 
-Open: exit criterion 3. The views are delivered for the source-driver and frame-memory owners' acceptance, and the criterion stays open until they accept them, which cannot happen inside this repository. `signoff/pending` is empty.
+Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place, and the bench, coverage, mutants, equivalence, frozen check and goals pass. Open:
 
-RTL freeze: the RTL is frozen at commit `ba5fe92` and was not changed.
+- 103 corner-to-corner spacings on M2 and M3 in the routing check, and 68 in DRC, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring. Three attempts missed it (`signoff/pending`).
+- Hold misses of -3.4 ps (func, FF) and -4.2 ps (shift, FF), after kept clock nets in a violation were routed again in R22. A trial that never routes a kept clock net again still had 7 routing violations after 9 of its 40 iterations.
+- A release run of 1.1 from a clean checkout, which also builds release 1.0 again, has not been made.
+- The views of release 1.1 are written from R22's database, which is not signed off.
+
+Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
+
+RTL freeze: the RTL of release 1.0 is frozen at commit `ba5fe92` and is in the locked files. Release 1.1 changes it only through `eco/pol_inv/rtl.patch`, which `make` applies to a copy.
 
 ## Tools
 
@@ -51,12 +70,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model and lane tests, the four-state reset simulation, the scan mutant's equivalence proof, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with the floorplan check, and `signoff run --early` on the placed database.
+It runs the model and lane tests, the four-state reset simulation, the scan mutant's equivalence proof, the same tests and the release 1.0 bench on the patched sources of release 1.1, `signoff run --only lock,design,bench,mutants,coverage` for both releases, the flow through placement with the floorplan check, and `signoff run --early` on the placed database.
 
 The whole flow, the hand-off views and sign-off:
 
-    make signoff          # synthesis to GDS, views, signoff and the own checks
-    make views            # GDS, abstract LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, pin order
+    make signoff          # release 1.0 to GDS, release 1.1 as its ECO, signoff and own checks on both, views
+    make views            # views of release 1.1: GDS, abstract LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, pin order
 
 `build/` holds every result and may be a link to a cache folder. Each stage is keyed on a stamp of its inputs' content, so a build folder brought into a new checkout is reused up to the first stage whose inputs changed.
 
@@ -71,6 +90,7 @@ The whole flow, the hand-off views and sign-off:
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | own checks and utilities |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `eco/` | ECO scripts, and the patches of release 1.1 in `eco/pol_inv` |
+| `signoff/` | sign-off configurations of both releases, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
