@@ -54,7 +54,7 @@ Release 1.1: the specification, interface, model, bench and RTL patch, the ECO f
 - 103 corner-to-corner spacings on M2 and M3 in the routing check, and 68 in DRC, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring. Three attempts missed it (`signoff/pending`).
 - Hold misses of -3.4 ps (func, FF) and -4.2 ps (shift, FF), after kept clock nets in a violation were routed again in R22. A trial that never routes a kept clock net again still had 7 routing violations after 9 of its 40 iterations.
 - A release run of 1.1 from a clean checkout, which also builds release 1.0 again, has not been made.
-- The views of release 1.1 are written from R22's database, which is not signed off.
+- The views of release 1.1 are written from R22's database, which is not signed off. Their pin tables list the same pins in the same order at the same places with the same budgets as release 1.0, but the reference clock edge of the `clk` budgets in the func mode comes 10.5 ps later at SS (364.5 against 354.0 ps), the same cause as the hold misses, so the headings of the committed tables changed.
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
