@@ -18,26 +18,60 @@ the right short edge. The function, ports and registers are given in
 Registers*. These notes give what the chip level and the two neighbours need
 to place, time, power and test the block.
 
-The block passes sign-off. Every measured figure below names its run. The
-figures come from run R19, a whole run of the current floorplan from a clean
-checkout of flow commit ``324158d`` into an empty build folder. Its ECO
-stage repaired hold and slew and then routed the whole block again, with no
-violations left, so the final database holds that repair. The sign-off
-command gave SIGNOFF PASS on the R19 database, with 28 checks passed,
-among them equivalence, RTL and gate-level simulation, setup and hold in
-both modes at every corner, slew, clock slew, port-register skew, power and
-drop. The worst setup slack is 43.9 ps (functional mode, SS) and the worst
-hold slack 1.8 ps (shift mode, FF). The views of section 11 and the pin
-tables of sections 7.4 and 8.4 are written from the R19 database, so they
-have the outline of section 2 and the pins in bit order.
+Release 1.1 adds the field ``POL_INV`` (``CTRL[2]``), which inverts
+``sd_pol`` on every line. It is delivered as a functional ECO on the release
+1.0 database. The ECO adds 21 registers and 186 gates and removes six gates.
+Every other cell keeps its place, no pin moves, and only the nets of the ECO
+are routed again. The changes seen by each neighbour are given below.
+
+==================  ==============================================================  =======
+Neighbour           Change in release 1.1                                           Section
+==================  ==============================================================  =======
+Source drivers      ``sd_pol`` is inverted on every line of a frame while           7.2
+                    ``POL_INV`` is 1, otherwise as in release 1.0
+Frame memory        none                                                            8.5
+DSI                 none
+APB master          ``CTRL[2]`` is written and read back, where release 1.0 reads   7.2
+                    it as 0
+==================  ==============================================================  =======
+
+In run R22 the functional ``clk`` reference of the budgets is also about
+10 ps later than in release 1.0 (section 4.2), which every neighbour timed
+against ``clk`` must take into account.
+
+Release 1.0 passes sign-off. It is run R20, a ``make signoff`` from a clean
+checkout into an empty build folder, which gave SIGNOFF PASS with 29 checks
+passed and every figure of run R19, a whole run of the current floorplan.
+The stage after detailed route of that flow repaired hold and slew and then
+routed the whole block again, with no violations left. The worst setup slack
+is 43.9 ps (functional mode, SS) and the worst hold slack 1.8 ps (shift
+mode, FF).
+
+Release 1.1 is run R22, the ECO on the R20 database, and it does not pass
+sign-off yet. On the final R22 database the sign-off command passes 26
+checks, LVS and the electrical checks among them, and setup in both modes at
+every corner, with a worst setup slack of 26.0 ps (functional mode, SS). It
+fails on routing, with corner spacing violations on M2 (20) and M3 (83), and
+on DRC, with corner-to-corner spacing errors under the rules M2.S.6 (15) and
+M3.S.6 (53). It fails on hold at FF in both modes. In the functional mode the
+worst hold slack is -3.4 ps at ``u_ring_hub.g_group[2].u_group.g_bank[1].u_bank.u_macro/we_in``
+(3 endpoints miss), and in the shift mode -4.2 ps on a path from
+``scan_in[15]`` (4 endpoints miss). It also fails on its record, which holds
+no figures of release 1.1 yet. The repair will change wires and buffers, so
+every figure of run R22 below must be confirmed on the repaired database
+before release 1.1 is handed over.
+
+Every measured figure below names its run. The views of section 11 are
+written from the final R22 database, and the figures taken from them name
+run R22.
+The outline, the block pins, the supply pins and the pin order are those of
+run R19 in both releases.
 
 Run R19 differs from run R17, whose views were delivered earlier, in the
 orientation of the top macro row (section 2.1), in the clock tree and in
-the reference registers of the port budgets (section 4.2). The outline, the
-block pins, the supply pins and the pin order are unchanged. Two results
-were not measured again on R19 and are those of run R17: the early arrival
-of the outputs (sections 7.2, 8.2 and 11.3) and the check that no port data
-path ends at an SRAM (section 10.4).
+the reference registers of the port budgets (section 4.2). A neighbour's
+timing set up from the R17 views must be moved to the references of section
+4.2.
 
 2 Outline and keep-outs
 =======================
@@ -61,8 +95,8 @@ Die area               33,837 um2
 Aspect ratio (core)    3.97
 =====================  ==========================
 
-The abstract of run R19 has this outline, and the chip floorplan should
-reserve it.
+The abstracts of runs R19 and R22 have this outline, and the chip floorplan
+should reserve it.
 
 The 16 ring banks stand in two rows of eight, flush with the top and bottom
 core edges, with the hub gap at the centre of the strip. The six table
@@ -139,7 +173,7 @@ Right     ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, 
 
 ``make views`` writes every pin with its position into ``pin_order.csv``
 and one table per edge. The tables of the two neighbours are included in
-sections 7.4 and 8.4.
+sections 7.5 and 8.4.
 
 4 Clocks
 ========
@@ -152,34 +186,39 @@ modes. Both are buffered inside the block from their pins, and the ports
 are timed from their rising edges.
 
 =========  ========  ========================  =======================  ==================
-Clock      Pin edge  Period, func / shift      Uncertainty              Registers, R19
+Clock      Pin edge  Period, func / shift      Uncertainty              Registers, R22
 =========  ========  ========================  =======================  ==================
-``clk``    bottom    941 ps / 10 ns            30 ps setup, 8 ps hold   5,346
-``pclk``   right     10 ns / 10 ns             30 ps setup, 8 ps hold   171
+``clk``    bottom    941 ps / 10 ns            30 ps setup, 8 ps hold   5,365
+``pclk``   right     10 ns / 10 ns             30 ps setup, 8 ps hold   173
 =========  ========  ========================  =======================  ==================
 
-The insertion delay from each clock pin is given below. The clock report of
-run R19 gives the late arrival at the register clock pins, SRAMs excluded,
-with the 5% OCV derate at SS in the functional mode. The timing models of
-run R19 give the clock tree path from the pin without derates.
+The ECO's registers are clocked from the leaves of the existing trees. The
+insertion delay from each clock pin is given below. The clock report of run
+R22 gives the late arrival at the register clock pins, SRAMs excluded, with
+the 5% OCV derate at SS in the functional mode. The timing models of run R22
+give the clock tree path from the pin without derates.
 
 ==========================================  ==========================  ==========================
-Figure, run R19                             ``clk``                     ``pclk``
+Figure, run R22                             ``clk``                     ``pclk``
 ==========================================  ==========================  ==========================
-Insertion to the registers, SS              340.5 to 398.3 ps           87.3 to 183.4 ps
-Clock tree path in the model, SS            202.6 to 405.2 ps           60.5 to 170.0 ps
-Clock tree path in the model, TT            159.2 to 305.4 ps           47.1 to 125.3 ps
-Clock tree path in the model, FF            134.3 to 251.1 ps           39.5 to 101.0 ps
-Pin capacitance in the model, SS, TT, FF    2.6, 2.8, 3.0 fF            5.6, 5.7, 5.9 fF
+Insertion to the registers, SS              341.0 to 410.3 ps           89.1 to 187.3 ps
+Clock tree path in the model, SS            203.0 to 417.2 ps           61.9 to 173.4 ps
+Clock tree path in the model, TT            159.5 to 317.6 ps           48.1 to 127.9 ps
+Clock tree path in the model, FF            134.7 to 262.8 ps           40.4 to 103.2 ps
+Pin capacitance in the model, SS, TT, FF    2.6, 2.8, 3.0 fF            5.7, 5.8, 5.9 fF
 ==========================================  ==========================  ==========================
 
 The specification limits the insertion of ``clk`` to 470 ps and its register
-skew to 94 ps (*tcon_pixel Pixel Path Specification*, section 9). Run R19
-meets both at SS, with insertion up to 398.3 ps and a register skew of 57.9
-ps. Its ``clk`` tree has a copy of a clock gate in every eighth of the strip
-that holds registers of that gate, a first trunk level split per quarter and
-strong leaf buffers. No clock pin is over the clock slew limit of 60 ps at
-any corner.
+skew to 94 ps (*tcon_pixel Pixel Path Specification*, section 9). Run R22
+meets both at SS, with insertion up to 410.3 ps and a register skew of 69.2
+ps, against 398.3 and 57.9 ps in run R19. The ``clk`` tree of run R19 has a
+copy of a clock gate in every eighth of the strip that holds registers of
+that gate, a first trunk level split per quarter and strong leaf buffers. In
+run R22 the ``clk`` registers from x 160 um to the right end of the strip
+are clocked 6 to 12 ps later than in run R19 (mean of each 40 um region at
+SS), and those to the left of it within 0.5 ps. No clock pin is over the
+clock slew limit of 60 ps at any corner in either run. The worst clock slew
+of run R22 is 58.8 ps, at a ``pclk`` register at SS.
 
 4.2 Reference edge of the budgets
 ---------------------------------
@@ -189,20 +228,22 @@ reference register of its clock, not from the ``clk`` or ``pclk`` pin. The
 reference is the register whose latency is nearest the mean latency of all
 registers of that clock at every corner, and it is chosen again for each
 database. Its latency is taken midway between its early and late arrival.
-The references of run R19 are given below, from the reference files of the
-views, as latency in ps from the clock pin.
+The references of run R22 are given below, from the reference files of the
+views, as latency in ps from the clock pin. They are the registers of run
+R19. The functional ``clk`` reference is 10.5, 10.1 and 9.7 ps later than in
+run R19 at SS, TT and FF, and every other latency at most 1.5 ps later.
 
 =====  ========  ==========================================================  ======  ======  ======
 Mode   Clock     Reference register clock pin                                SS      TT      FF
 =====  ========  ==========================================================  ======  ======  ======
-func   ``clk``   ``u_ring_hub.desc_entries[105]$_DFF_P_/CLK``                354.0   273.5   227.8
-func   ``pclk``  ``access_hold[23]$_DFFE_PP_/CLK``                           86.6    63.6    51.5
-shift  ``clk``   ``g_lane[0].u_od_lane.g_color[0].cell_c[1]$_DFF_P_/CLK``    341.7   263.9   220.0
-shift  ``pclk``  ``access_hold[18]$_DFFE_PP_/CLK``                           86.7    64.2    52.3
+func   ``clk``   ``u_ring_hub.desc_entries[105]$_DFF_P_/CLK``                364.5   283.6   237.5
+func   ``pclk``  ``access_hold[23]$_DFFE_PP_/CLK``                           88.0    64.7    52.4
+shift  ``clk``   ``g_lane[0].u_od_lane.g_color[0].cell_c[1]$_DFF_P_/CLK``    342.1   264.2   220.3
+shift  ``pclk``  ``access_hold[18]$_DFFE_PP_/CLK``                           88.2    65.3    53.1
 =====  ========  ==========================================================  ======  ======  ======
 
 At SS the early and late arrival of the functional ``clk`` reference are
-328.2 and 379.8 ps. The chip level must give each neighbour its clock edge
+337.7 and 391.3 ps. The chip level must give each neighbour its clock edge
 at the block's clock pin edge plus this latency, or take the difference off
 the neighbour's budget.
 
@@ -215,22 +256,23 @@ Not every port register is clocked at the reference latency. The sign-off
 report compares the clock arrival of each port register with the mean
 arrival of all registers of its clock, which the specification limits to
 47.1 ps for ``clk`` and 500 ps for ``pclk``. Its figures for ``clk`` in the
-functional mode of run R19 are given below, with the offset of the farthest
+functional mode of run R22 are given below, with the offset of the farthest
 port register from the mean (positive when it is clocked later).
 
 ======  =========  ============================  ===========  ==============
 Corner  Mean (ps)  Farthest register             Offset (ps)  Over the limit
 ======  =========  ============================  ===========  ==============
-SS      341.1      ``fm_wr_data[31]$_DFFE_PP_``  -24.8        0 of 230
-TT      263.3      ``fm_wr_data[31]$_DFFE_PP_``  -18.6        0 of 230
-FF      219.3      ``fm_wr_data[31]$_DFFE_PP_``  -14.7        0 of 230
+SS      345.4      ``fm_wr_data[31]$_DFFE_PP_``  -28.5        0 of 230
+TT      267.3      ``fm_wr_data[31]$_DFFE_PP_``  -22.1        0 of 230
+FF      223.2      ``fm_wr_data[31]$_DFFE_PP_``  -18.1        0 of 230
 ======  =========  ============================  ===========  ==============
 
-No ``clk`` port register is beyond the limit at any corner. The ``pclk``
-port registers are within their limit at every corner, at most 40.4 ps from
-the mean (SS). Note that this mean is the sign-off command's own measure and
+No ``clk`` port register is beyond the limit at any corner. Run R19 gave the
+same register, with offsets of -24.8, -18.6 and -14.7 ps. The ``pclk`` port
+registers are within their limit at every corner, at most 40.9 ps from the
+mean (SS). Note that this mean is the sign-off command's own measure and
 is not the reference latency of the table above, from which the budgets
-count. The figures of the timing models in sections 7.2 and 8.2 include the
+count. The figures of the timing models in sections 7.3 and 8.2 include the
 clock arrival of every port register.
 
 4.3 SRAM clock advance
@@ -293,8 +335,8 @@ driver must deliver new data no later than the maximum input delay after the
 reference edge and no earlier than the reference edge itself.
 
 The block's own setup, hold and clock-to-output at the pins of the two
-neighbours are given in sections 7.2 and 8.2, from the timing models of run
-R19.
+neighbours are given in sections 7.3 and 8.2, from the timing models of run
+R22.
 
 6 Resets
 ========
@@ -372,42 +414,84 @@ A 1,080-pixel line is 405 beats, and every line has at least one idle cycle
 after its latch pulse. The waveform of a line and the line period are given
 in *tcon_pixel Interface and Registers*, section 6.
 
-7.2 Timing
+7.2 Polarity
+------------
+
+``sd_pol`` gives the polarity of each line (*tcon_pixel Pixel Path
+Specification*, section 8.3). It alternates every line, or every second line
+with ``INV_MODE`` = 1, and the pattern is inverted from one frame to the
+next. Release 1.1 adds ``POL_INV`` (``CTRL[2]``, default 0), which inverts
+``sd_pol`` on every line, for a latch chain of the opposite polarity
+convention. With ``POL_INV`` = 0 the pin behaves exactly as in release 1.0.
+
+``POL_INV`` follows the frame like ``INV_MODE``. A ``CTRL`` write is copied
+to the core with the other settings, the input takes the copy at its next
+frame start, and the scan takes that frame's copy with the frame's first
+line. A change therefore takes effect at the first line of a frame, and
+every line of a frame has the same setting.
+
+``sd_pol`` is 0 after a core reset until the first line is sent, whatever
+``POL_INV``. The first frame after the reset starts with the frame polarity
+at 1, so with ``POL_INV`` = 1 its first line has ``sd_pol`` = 0 and the pin
+shows no edge at that line. The polarity of the first four lines of the first
+two frames after a core reset is given below for a constant setting.
+
+==============  =============  ======================  ======================
+``INV_MODE``    ``POL_INV``    Lines 0 to 3, frame 1   Lines 0 to 3, frame 2
+==============  =============  ======================  ======================
+0               0              1, 0, 1, 0              0, 1, 0, 1
+0               1              0, 1, 0, 1              1, 0, 1, 0
+1               0              1, 1, 0, 0              0, 0, 1, 1
+1               1              0, 0, 1, 1              1, 1, 0, 0
+==============  =============  ======================  ======================
+
+The waveform of a line is the same for both settings (*tcon_pixel Interface
+and Registers*, section 6).
+
+7.3 Timing
 ----------
 
 The outputs are budgeted 470 / 0 ps against the functional ``clk``
 reference edge (section 5.1). The block's clock-to-output from the timing
-models of run R19 is given below at a 10 fF load, counted from the reference
+models of run R22 is given below at a 10 fF load, counted from the reference
 edge, which is the model's figure less the reference latency of section 4.2.
 The transition is from 10% to 90% of the swing.
 
 ===================================  ==================  ==================  ==================
-Figure, run R19                      SS                  TT                  FF
+Figure, run R22                      SS                  TT                  FF
 ===================================  ==================  ==================  ==================
-Reference latency from ``clk``       354.0 ps            273.5 ps            227.8 ps
-Clock to output, ``sd_``             110.8 to 184.5 ps   78.2 to 127.4 ps    58.0 to 94.9 ps
+Reference latency from ``clk``       364.5 ps            283.6 ps            237.5 ps
+Clock to output, ``sd_``             111.2 to 185.1 ps   78.5 to 127.8 ps    58.3 to 95.3 ps
 Output transition, ``sd_``           45.9 to 62.5 ps     32.5 to 40.6 ps     24.9 to 29.2 ps
 ===================================  ==================  ==================  ==================
 
 The figures carry no OCV derate and no clock uncertainty. The model gives
 the late arrival only, so a hold check on the model must take off the
-difference to the early arrival. That difference was not measured on R19.
-In run R17, without derates, the early arrival of an ``sd_`` output was up
-to 23.6 ps earlier than its late arrival on the same edge at SS and 13.4 ps
-at FF. The ``sd_`` registers are port registers of ``clk``, and their
-clock arrival against the reference is given in section 4.2.
+difference to the early arrival. In run R22, without derates, the early
+arrival of an ``sd_`` output was up to 22.7 ps earlier than its late arrival
+on the same transition at SS and 13.8 ps at FF (section 11.3). The ``sd_``
+registers are port registers of ``clk``, and their clock arrival against the
+reference is given in section 4.2.
 
-7.3 Reset
+Against release 1.0 the clock-to-output arcs of the ``sd_`` pins in the
+functional models are 10.9 to 11.1 ps later at SS, 10.4 to 10.6 ps at TT and
+10.0 to 10.1 ps at FF, because the clock reaches the ``sd_`` registers later
+(section 4.1). The reference latency moved by nearly as much, so counted from
+the reference edge the arcs are 0.3 to 0.6 ps later than in release 1.0.
+
+7.4 Reset
 ---------
 
 During a core reset ``sd_valid`` and ``sd_latch`` are 0, so a line that is
 cut by the reset ends without its latch pulse. ``sd_pol`` stays 0 after a
 core reset until the first line is sent. The scan then sends nothing until a
 first-of-frame line is stored, and the first line of that frame has
-``sd_pol`` = 1 (*tcon_pixel Pixel Path Specification*, section 8.3). An APB
-reset alone has no effect on these pins.
+``sd_pol`` = 1, or 0 with ``POL_INV`` = 1 (section 7.2). ``POL_INV`` keeps
+its value through a core reset. An APB reset alone does not act on these pins
+at once, and the defaults that it restores, ``POL_INV`` = 0 among them, take
+effect at the next first-of-frame line (section 6.2).
 
-7.4 Pin order
+7.5 Pin order
 -------------
 
 The table below lists the 67 ``sd_`` pins of the top edge from left to
@@ -417,11 +501,14 @@ maximum / minimum in ps, counted from the rising edge at the reference
 register that the table names for its mode. The pins are placed in bit
 order, ``sd_data[0]`` to ``sd_data[63]`` first, then ``sd_valid``,
 ``sd_latch`` and ``sd_pol``, at x 220.764 to 233.436 um. The table is
-generated by ``scripts/pin_order.tcl`` from the R19 database, which passes
-sign-off, and its heading names the reference registers and latencies of
-section 4.2. The timing model to use is ``tcon_pixel_func_SS.lib``, ``_TT``
-or ``_FF`` for the functional mode and ``tcon_pixel_shift_*.lib`` for test,
-with the latencies of the reference files.
+generated by ``scripts/pin_order.tcl`` from the R19 database, and its
+heading names the reference registers of section 4.2 with their latencies in
+run R19. These are up to 10.5 ps below those of run R22 (functional ``clk``
+at SS), so the latencies of section 4.2 must be used. The pins, their order,
+positions and budgets are the same in the R22 views. The timing model to use
+is ``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for the functional mode
+and ``tcon_pixel_shift_*.lib`` for test, with the latencies of the reference
+files.
 
 .. include:: pin_order_source_driver.rst
 
@@ -461,7 +548,7 @@ section 5.
 
 Both directions are budgeted 420 / 0 ps against the functional ``clk``
 reference edge (section 5.1). The block's own requirements and
-clock-to-output from the timing models of run R19 are given below, counted
+clock-to-output from the timing models of run R22 are given below, counted
 from the reference edge, which is the model's figure less the reference
 latency of section 4.2. Setup is the time before the capturing reference
 edge by which an input must be stable. Hold is the time after that edge until
@@ -469,15 +556,15 @@ which it must stay, so a negative hold closes the window before the edge.
 Clock-to-output and transition (10% to 90%) are at a 10 fF load.
 
 =====================================================  ==================  ==================  ==================
-Figure, run R19                                        SS                  TT                  FF
+Figure, run R22                                        SS                  TT                  FF
 =====================================================  ==================  ==================  ==================
-Reference latency from ``clk``                         354.0 ps            273.5 ps            227.8 ps
-Setup, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``  301.4 ps            204.7 ps            154.4 ps
-Hold, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``   -137.5 ps           -95.0 ps            -70.8 ps
-Setup, ``fm_wr_ready``                                 404.5 ps            279.3 ps            213.1 ps
-Hold, ``fm_wr_ready``                                  -133.7 ps           -92.5 ps            -68.6 ps
-Clock to output, ``fm_rd_ready``, ``fm_rd_restart``    141.3 to 166.8 ps   95.6 to 112.7 ps    68.0 to 80.8 ps
-Clock to output, ``fm_wr_`` outputs                    112.2 to 204.7 ps   77.1 to 135.4 ps    56.1 to 96.4 ps
+Reference latency from ``clk``                         364.5 ps            283.6 ps            237.5 ps
+Setup, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``  311.5 ps            214.5 ps            163.8 ps
+Hold, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``   -147.5 ps           -104.7 ps           -80.2 ps
+Setup, ``fm_wr_ready``                                 414.4 ps            288.9 ps            222.4 ps
+Hold, ``fm_wr_ready``                                  -143.8 ps           -102.2 ps           -78.0 ps
+Clock to output, ``fm_rd_ready``, ``fm_rd_restart``    131.3 to 156.8 ps   85.9 to 103.0 ps    58.7 to 71.4 ps
+Clock to output, ``fm_wr_`` outputs                    102.2 to 194.6 ps   67.5 to 125.7 ps    46.8 to 87.0 ps
 Output transition, all outputs                         45.9 to 63.6 ps     32.5 to 41.2 ps     24.9 to 29.7 ps
 Input capacitance, ``fm_rd_`` inputs                   0.96 to 1.57 fF     0.98 to 1.60 fF     1.03 to 1.64 fF
 Input capacitance, ``fm_wr_ready``                     0.72 fF             0.75 fF             0.79 fF
@@ -486,13 +573,16 @@ Input capacitance, ``fm_wr_ready``                     0.72 fF             0.75 
 The figures carry no OCV derate and no clock uncertainty. Setup and hold are
 the worst over the pins and both edges, and clock-to-output spans them. The
 model gives the late arrival of the outputs only, so a hold check on the
-model must take off the difference to the early arrival. That difference was
-not measured on R19. In run R17, without derates, the early arrival of an
-``fm_`` output was up to 25.6 ps earlier than its late arrival on the same
-edge at SS and 14.1 ps at FF.
+model must take off the difference to the early arrival. In run R22, without
+derates, the early arrival of an ``fm_`` output was up to 23.9 ps earlier
+than its late arrival on the same transition at SS and 13.2 ps at FF
+(section 11.3).
 
 The figures above include the clock arrival of every port register, which
-section 4.2 compares with the mean of the registers.
+section 4.2 compares with the mean of the registers. Counted from the
+reference edge they differ from those of run R19 by 9.3 to 10.1 ps, setup
+later and hold and clock-to-output earlier, because the reference latency
+moved and the clock at the frame-memory registers did not (section 8.5).
 
 8.3 Reset and restart
 ---------------------
@@ -528,13 +618,65 @@ order, the read group first, ``fm_rd_data[0]`` to ``fm_rd_data[31]``,
 217.500 and 217.692 um). The ``rst_n`` row gives 0 / 0 ps from the ``clk``
 pin, and the reset is bounded from its pin to the first synchronizer stages
 as section 5.1 gives. ``clk`` has no budget. The table is generated by
-``scripts/pin_order.tcl`` from the R19 database, which passes sign-off, and
-its heading names the reference registers and latencies of section 4.2. The
-timing model to use is ``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for
-the functional mode and ``tcon_pixel_shift_*.lib`` for test, with the
-latencies of the reference files.
+``scripts/pin_order.tcl`` from the R19 database, and its heading names the
+reference registers of section 4.2 with their latencies in run R19. These
+are up to 10.5 ps below those of run R22 (functional ``clk`` at SS), so the
+latencies of section 4.2 must be used. The pins, their order, positions and
+budgets are the same in the R22 views (section 8.5). The timing model to use is
+``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for the functional mode and
+``tcon_pixel_shift_*.lib`` for test, with the latencies of the reference
+files.
 
 .. include:: pin_order_frame_memory.rst
+
+8.5 Release 1.1
+---------------
+
+Nothing changed at the frame-memory edge in release 1.1. The pins, their
+function, the handshakes, the word layout and the reset behaviour are those
+of release 1.0, and the ``fm_`` arcs of the timing models differ by at most
+0.61 ps. The functional ``clk`` reference latency is about 10 ps later,
+however (section 4.2), so the budgets are counted from a later edge. The
+comparison of run R22 with run R20 is given below.
+
+=====================================  ==============================================================
+Item                                   Run R22 against run R20
+=====================================  ==============================================================
+Pins                                   every one of the 325 signal pins at the same place, on the
+                                       same layer and with the same budget, in the DEF of the final
+                                       database and in ``pin_order.csv``
+``fm_`` arcs in the timing models      the 284 tables (clock-to-output, transition, setup and hold)
+                                       of the 71 ``fm_`` pins in each functional model at SS, TT
+                                       and FF, with the largest difference 0.61 ps at SS, 0.51 ps
+                                       at TT and 0.44 ps at FF (setup of ``fm_wr_ready``)
+``fm_`` pin capacitance                unchanged in every model
+Registers behind the ``fm_`` outputs   the 36 port registers, one for each output, none of them
+                                       among the 23 registers that the ECO added or changed
+Cells on the ``fm_`` paths             no cell of the ECO in the fan-in of an ``fm_`` output or in
+                                       the fan-out of an ``fm_`` input up to its registers
+=====================================  ==============================================================
+
+The arcs differ only through the clock. The clock tree that reaches the
+frame-memory registers also drives the ECO's registers, and the
+clock-to-output arcs of the ``fm_`` outputs are 0.43 to 0.55 ps later at SS.
+The functional ``clk`` reference latency moved by 9.7 to 10.5 ps (section
+4.2), so the figures of section 8.2, counted from the reference edge, are
+9.3 to 10.1 ps away from those of run R19. The shift models of run R20
+lacked most ``fm_`` arcs (section 11.3), so they were compared with shift
+models written from the R20 database with the current flow. That comparison
+was made on the first trial database of run R22, not on the final one, and
+its largest differences over both modes were 0.46 ps at SS, 0.37 ps at TT
+and 0.31 ps at FF.
+
+The registers and cells were found by a trace in the netlist of the first
+trial database of run R22, not of the final one, from each ``fm_`` output
+back along wires and cell arcs to the first register, and from each ``fm_``
+input forward to the register and macro pins. They were compared with the
+registers and cells in the ECO's record (``build/eco/pol_inv/patch/patch.json``)
+and with its six removed gates, which the same trace finds on no ``fm_``
+path of the R20 netlist either. The final database holds the same ECO
+registers and gates, but the six buffers that its repair step added after
+the ECO's route have not been traced.
 
 9 Scan and test
 ===============
@@ -545,15 +687,21 @@ latencies of the reference files.
 The block has 16 scan chains, stitched by placed location after placement.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds every
 ``pclk`` register and chains 1 to 15 the ``clk`` registers in slices along
-the strip, so no chain needs a lockup latch. The lengths of run R19 are
-given below.
+the strip, so no chain needs a lockup latch. The ECO stitched each of its
+registers into the chain of the register beside it, just ahead of that
+register. The lengths of runs R19 and R22 are given below.
 
-=======  ========  =======================================================
-Chain    Clock     Registers, R19
-=======  ========  =======================================================
-0        ``pclk``  171
-1 to 15  ``clk``   357 in chains 3, 5, 8, 10, 13 and 15, 356 in the others
-=======  ========  =======================================================
+=================================  ========  ==============  ==============
+Chains                             Clock     Registers, R19  Registers, R22
+=================================  ========  ==============  ==============
+0                                  ``pclk``  171             173
+1, 2, 4, 6, 7, 9, 11 and 14        ``clk``   356             356
+3, 5 and 10                        ``clk``   357             357
+8                                  ``clk``   357             359
+12                                 ``clk``   356             364
+13                                 ``clk``   357             365
+15                                 ``clk``   357             358
+=================================  ========  ==============  ==============
 
 The lengths change with every placement. ``scripts/check_floorplan.tcl``
 reads the chains from the placed database and prints one line for each, with
@@ -565,7 +713,8 @@ each link runs from ``QN`` to the next register's ``SI``. A bit applied at
 ``scan_in[i]`` therefore appears at ``scan_out[i]`` after as many edges as
 the chain has registers, inverted if that number is odd. Patterns must be
 generated from the netlist of the final database, which holds this
-inversion.
+inversion. Chain 15 has 358 registers in run R22, so the bit no longer
+appears inverted at ``scan_out[15]`` as it did in run R19.
 
 9.2 Shift
 ---------
@@ -594,10 +743,10 @@ M8     along the strip         1.6         4.8         core width
 M9     across the strip        1.6         4.8         core height
 =====  ======================  ==========  ==========  ===============
 
-The abstract of run R19 has 18 M8 straps of ``VDD`` and 19 of ``VSS``, and
-74 M9 straps of each rail. The first ``VSS`` straps begin 2.36 um and the
-first ``VDD`` straps 4.76 um from the lower and left die edges, and the
-abstract gives the position of every strap.
+The abstract has 18 M8 straps of ``VDD`` and 19 of ``VSS``, and 74 M9 straps
+of each rail, in runs R19 and R22 alike. The first ``VSS`` straps begin 2.36
+um and the first ``VDD`` straps 4.76 um from the lower and left die edges,
+and the abstract gives the position of every strap.
 
 10.2 Feed assumption
 --------------------
@@ -617,16 +766,17 @@ mV) on ``VDD``, at the ring bank
 ``u_ring_hub.g_group[3].u_group.g_bank[2].u_bank.u_macro`` (x 283.436, y
 23.328 um), and 1.83% (12.8 mV) on ``VSS``, at the table macro
 ``g_lane[1].u_od_lane.g_color[2].u_table.u_macro`` (x 56.074, y 22.944 um),
-so both rails are within the limit. If the chip's bumps stand farther apart,
-or feed fewer straps, the drop rises and these figures no longer hold.
+so both rails are within the limit. Run R22 reads the same at the same
+macros. If the chip's bumps stand farther apart, or feed fewer straps, the
+drop rises and these figures no longer hold.
 
 10.3 Power at full rate
 -----------------------
 
 The power at full rate is given below by part, for the final database of
-run R19 at TT with its extracted parasitics. The activity is that of the
+run R22 at TT with its extracted parasitics. The activity is that of the
 testbench's workload test (seed 1) on the final netlist at the signed-off
-clock periods, as stored by ``signoff`` for R19. The test loads the three
+clock periods, as stored by ``signoff`` for R22. The test loads the three
 tables over APB and then sends three frames of six 1,080-pixel lines with
 overdrive on, without gaps and at the shortest line period of 407 cycles,
 61,995 ``clk`` cycles in all. The macros are counted at the specification's
@@ -637,9 +787,9 @@ Part               Count  Basis                       Power (mW)
 =================  =====  ==========================  ===========
 Ring banks         16     3 mW each, fixed            48.00
 Table macros       6      1.5 mW each, fixed          9.00
-Clock network             ``report_power``, TT        3.77
-Logic                     ``report_power``, TT        4.32
-Total                                                 65.09
+Clock network             ``report_power``, TT        3.78
+Logic                     ``report_power``, TT        4.33
+Total                                                 65.11
 =================  =====  ==========================  ===========
 
 The clock network is the buffers, inverters and gates of the clock trees.
@@ -647,19 +797,21 @@ The logic is every other standard cell, the registers and their clock pins
 included, with 3.60 mW internal, 0.67 mW switching and 0.05 mW leakage
 power. At 0.7 V the total draws about 93 mA a rail. The figures were given
 by ``scripts/power_parts.tcl``, run in the checkout on the build folder of
-run R19:
+run R22:
 
 ::
 
-    POWER_DB=build/flow/6_final.odb \
-    POWER_SPEF=build/signoff/tcon_pixel_record/parasitics/TT.spef \
-    POWER_ACTIVITY=build/signoff/tcon_pixel_record/activity/activity.tcl \
-    openroad -exit -no_init -threads 2 scripts/power_parts.tcl
+    POWER_DB=build/eco/pol_inv/6_final.odb \
+    POWER_SPEF=build/signoff/tcon_pixel-pol_inv/parasitics/TT.spef \
+    POWER_ACTIVITY=build/signoff/tcon_pixel-pol_inv/activity/activity.tcl \
+    openroad -exit -no_init -threads 1 scripts/power_parts.tcl
 
-The analysis also gives the SRAM views 65.74 mW of their own, which is left
-out (section 10.4). The power figure of ``signoff`` for R19, 130.9 mW,
-counts both this and the fixed estimates, and its drop analysis was made at
-that power.
+The same command on the R20 database with its own sign-off folder gives
+3.77 mW for the clock network, 4.32 mW for the logic and 65.09 mW in all,
+so the ECO adds 0.02 mW. The analysis also gives the SRAM views 65.74 mW of
+their own, which is left out (section 10.4). The power figure of
+``signoff`` for R22, 130.9 mW, counts both this and the fixed estimates, and
+its drop analysis was made at that power.
 
 10.4 Estimates
 --------------
@@ -675,12 +827,25 @@ be used. The following figures are estimates for that reason.
   the block and the hold at the SRAM inputs.
 
 No data path from a port reaches an SRAM without a register between them in
-the R17 database, since none of the paths from the data inputs ends at an
-SRAM pin in the functional mode at SS. This was not checked again on the R19
-database. The timing models of run R19 hold no arc from an input straight to
-an output, and every output has a clock-to-output arc in them, apart from
-``apb_prdata[28]`` to ``[31]``, which are tied low. The port figures of sections 7.2 and 8.2 therefore do
-not rest on the SRAM views.
+the final R22 database. The data inputs are every input but ``clk``, ``pclk``,
+``rst_n``, ``presetn`` and the ``scan_`` pins, 149 in all. In the functional
+mode at SS and at FF no timing path, constrained or not, runs from them to
+any of the 1,458 input pins of the 22 SRAMs. Their fan-out cones, traced
+along wires and cell arcs up to the registers with case analysis ignored,
+reach no SRAM pin either. The check gave the same result on the R20
+database. It is made by ``scripts/port_paths.tcl``, which also gives the
+arrivals of section 11.3, and which fails if it finds such a path or has
+nothing to check:
+
+::
+
+    PORT_DB=build/eco/pol_inv/6_final.odb PORT_SPEF=build/eco/pol_inv/6_final.spef \
+    PORT_CORNER=SS openroad -exit -no_init -threads 1 scripts/port_paths.tcl
+
+The timing models of run R22 hold no arc from an input straight to an
+output, and every output has a clock-to-output arc in them, apart from
+``apb_prdata[28]`` to ``[31]``, which are tied low. The port figures of
+sections 7.3 and 8.2 therefore do not rest on the SRAM views.
 
 11 Hand-off views
 =================
@@ -689,8 +854,9 @@ not rest on the SRAM views.
 ----------
 
 ``make views`` writes the views below into ``build/views`` from the final
-database. Each timing model is written in a session of its own, for one
-mode at one corner.
+database of the latest release, which for release 1.1 is the ECO's database
+``build/eco/pol_inv/6_final.odb``. Each timing model is written in a session
+of its own, for one mode at one corner.
 
 .. list-table::
    :header-rows: 1
@@ -753,13 +919,14 @@ check that ends without a verdict fails.
 
 The clock-to-output of a model may differ by the delay of the port net,
 because the model lumps the external load into its driver. Every check but
-the pin tables check passed on the views of run R19. The functional models
-hold 896 arcs and the shift models 574, with setup and hold within 0.002 ps
-and clock-to-output within 1.31 ps, and the netlist check compared the worst
-729 endpoints of the functional mode and 712 of the shift mode over the
-three corners. The pin tables check failed in that run because the committed
-tables were still those of run R17. The tables of the R19 views are now
-copied in, and they agree with its ``pin_order.csv``.
+the pin tables check passed on the views of run R22. The functional models
+hold 896 arcs and the shift models 960, with arcs on all 32 scan ports,
+setup and hold within 0.002 ps and clock-to-output within 1.31 ps. The
+netlist check compared the worst 732 endpoints of the functional mode and
+716 of the shift mode over the three corners. The pin tables check failed
+because the headings of the committed tables give the reference latencies
+of run R19, 0.3 to 10.5 ps below those of run R22. The rows of both tables
+agree with the ``pin_order.csv`` of run R22.
 
 11.3 Weaknesses
 ---------------
@@ -768,21 +935,55 @@ The views have the weaknesses below.
 
 * The clock-to-output of a model is the late arrival only, so a neighbour's
   hold check on the model is optimistic by the difference to the early
-  arrival. It was not measured on R19. Over all outputs of run R17 the early
-  arrival was up to 34.5 ps earlier at SS and 20.4 ps at FF.
-* In the shift mode OpenSTA passes no clock edge through a clock gate whose
-  test enable is held at 1. The gated registers are therefore untimed in the
-  block's own shift analysis, and the shift models lack their arcs. The
-  ``signoff`` command times them.
+  arrival. The largest difference of each interface in run R22 is given
+  in the table below.
+* The kit's clock gate passes its rising clock edge only through a timing
+  arc without a condition, which OpenSTA disables once the test enable is
+  held at 1. The registers behind the 132 gates were therefore untimed in
+  the flow's own shift analysis, while the ``signoff`` command reads the kit
+  libraries with that condition removed and times them. The model sessions
+  mark the test enable of these gates as don't-care, so every shift model
+  has setup and hold arcs on all 16 ``scan_in`` ports and a clock-to-output
+  arc on all 16 ``scan_out`` ports (run R21). Their values equal those
+  written with the sign-off view of the library, and only the fall
+  insertion of the clock tree path is up to 0.25 ps later.
 * The netlist view has no taps, fill or decap, so LVS at the chip level needs
   the GDS or the netlist with supply pins.
 * The SRAM cells of the GDS are empty, since the kit has no layout for them,
   and every figure through an SRAM is an estimate (section 10.4).
+
+The difference between the late and the early arrival of the outputs is
+measured as the models are written, without derates and without the board
+driver on the clock pin, from the launching edge of the same cycle. The
+first figure compares arrivals of the same output transition, as a hold
+check reads the model's rise or fall table. The second compares the earliest
+arrival of either transition with the latest.
+
+==================  ==================  ==================
+Outputs, run R22    SS (ps)             FF (ps)
+==================  ==================  ==================
+``sd_``             22.7 / 31.8         13.8 / 13.8
+``fm_``             23.9 / 30.5         13.2 / 13.5
+``dsi_ready``       22.2 / 30.3         12.9 / 14.0
+``apb_``            20.3 / 20.3         10.0 / 10.3
+``scan_out``        29.3 / 31.1         17.6 / 25.2
+All outputs         29.3 / 31.8         17.6 / 25.2
+==================  ==================  ==================
+
+On the R20 database the figures are the same within 0.1 ps, apart from the
+``sd_`` outputs with 21.8 / 30.8 ps at SS and 12.9 / 12.9 ps at FF, the
+``apb_`` outputs with 17.6 / 20.4 ps at SS and 9.1 / 9.2 ps at FF, and all
+outputs at SS with 29.3 / 31.1 ps. The
+figures are given by ``scripts/port_paths.tcl`` in the functional mode at
+each corner, with the command of section 10.4 and ``PORT_CORNER=FF`` for the
+fast corner. ``PORT_TIMING=sdc`` keeps the driver and the derates of the
+constraints instead.
 
 11.4 Acceptance
 ---------------
 
 Exit criterion 3 is met only when the source-driver and frame-memory owners
 accept the views. The views of run R19, whose database passes sign-off,
-replace those of run R17 for that acceptance. The criterion stays open until
-both teams have accepted the R19 views.
+replaced those of run R17 for release 1.0. The views of release 1.1 must be
+written from a database that passes sign-off, which run R22 does not yet
+(section 1). The criterion stays open until both teams have accepted them.
