@@ -171,9 +171,10 @@ The hold misses come from the clock. The SRAM behind ``we_in`` is clocked
 path is unchanged, because the held clock nets that the first attempt's
 violations named, among them a trunk net, were routed again. A trial that
 never takes up a held clock net, so that the routed net must give way in
-the next attempt of 40 iterations, still had 7 violations after 9 of
-those iterations when this record was written, so the flow keeps taking
-held clock nets up.
+the next attempt of 40 iterations, still had 10 violations after that
+attempt, took up three more signal nets and had not finished its third
+attempt when this record was written, so the flow keeps taking held clock
+nets up.
 
 The views of release 1.1 were written from R22's database with
 ``scripts/views.sh``. The abstract, the Liberty models of both modes at SS,

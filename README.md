@@ -52,7 +52,7 @@ Closed for release 1.0: every target of the specification in runs R19 and R20.
 Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place, and the bench, coverage, mutants, equivalence, frozen check and goals pass. Open:
 
 - 103 corner-to-corner spacings on M2 and M3 in the routing check, and 68 in DRC, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring. Three attempts missed it (`signoff/pending`).
-- Hold misses of -3.4 ps (func, FF) and -4.2 ps (shift, FF), after kept clock nets in a violation were routed again in R22. A trial that never routes a kept clock net again still had 7 routing violations after 9 of its 40 iterations.
+- Hold misses of -3.4 ps (func, FF) and -4.2 ps (shift, FF), after kept clock nets in a violation were routed again in R22. A trial that never routes a kept clock net again still had 10 routing violations after its second attempt and had not finished.
 - A release run of 1.1 from a clean checkout, which also builds release 1.0 again, has not been made.
 - The views of release 1.1 are written from R22's database, which is not signed off. Their pin tables list the same pins in the same order at the same places with the same budgets as release 1.0, but the reference clock edge of the `clk` budgets in the func mode comes 10.5 ps later at SS (364.5 against 354.0 ps), the same cause as the hold misses, so the headings of the committed tables changed.
 
