@@ -439,7 +439,7 @@ $(ECO_DIR)/2_patched.odb: $(ECO_DIR)/2_patched.stamp $(ECO_DIR)/patch/patch.tcl 
 
 eco-route: $(ECO_DIR)/3_routed.odb
 
-ECO_ROUTE_INPUTS := eco/route_held.sh eco/route_held.tcl eco/route_held_check.tcl eco/held_def.py \
+ECO_ROUTE_INPUTS := eco/route_held.sh eco/route_held.tcl eco/route_held_drc.tcl eco/route_held_check.tcl eco/held_def.py \
                     $(PLATFORM_INPUTS) env:ECO_THREADS
 
 $(ECO_DIR)/3_routed.stamp: $(ECO_DIR)/2_patched.stamp FORCE
@@ -460,7 +460,7 @@ $(ECO_DIR)/4_repaired.odb: $(ECO_DIR)/4_repaired.stamp $(ECO_DIR)/3_routed.odb
 	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_SPEF=$(ECO_DIR)/3_routed.spef \
 	    $(OPENROAD) -log $(ECO_DIR)/3_extract.log eco/extract.tcl
 	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_OUT=$@ ECO_SPEF=$(ECO_DIR)/3_routed.spef ECO_PREFIX=$(ECO_NAME) \
-	    ECO_NETS="$(ECO_DIR)/2_patched.nets $(ECO_DIR)/3_routed_taken.nets $(ECO_DIR)/3_routed_covered.nets" \
+	    ECO_NETS="$(ECO_DIR)/3_routed_routed.nets" \
 	    $(OPENROAD) -log $(ECO_DIR)/4_repaired.log eco/repair.tcl
 
 $(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/4_repaired.stamp FORCE

@@ -6,6 +6,70 @@ proc is_fill {master_name} {
     return [regexp {^(FILLER|DECAP)} $master_name]
 }
 
+# Held clock wiring on M1 and M2 over a new cell, or within a site of it,
+# takes the access of the cell's pins, and routing that clock net again
+# moves the clock arrival of every register behind it (run R22: the
+# repeater net of the clock trunk, routed again, clocked an SRAM 10 ps
+# later and broke hold at FF). So the new cells are legalized with hard
+# placement blockages over that wiring, widened by a site on either side,
+# and the held route never needs to take up a clock net for them.
+set ::clock_keep_layers {M1 M2}
+
+proc clock_wire_boxes {net} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $boxes }
+    set iterator [odb::dbWirePathItr]
+    set path     [odb::dbWirePath]
+    set item     [odb::dbWirePathShape]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $item]} {
+            set shape [odb::dbWirePathShape_shape_get $item]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set bounds [$via getBBox]
+                set dx [expr {[$shape xMin] - [$bounds xMin]}]
+                set dy [expr {[$shape yMin] - [$bounds yMin]}]
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getName] ni $::clock_keep_layers} continue
+                    lappend boxes [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                                        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                }
+            } elseif {[[odb::dbWirePathShape_layer_get $item] getName] in $::clock_keep_layers} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Boxes over held clock wiring, widened by a site on either side
+proc clock_keep_boxes {block} {
+    set margin [[[lindex [$block getRows] 0] getSite] getWidth]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach box [clock_wire_boxes $net] {
+            lassign $box x1 y1 x2 y2
+            lappend boxes [list [expr {$x1 - $margin}] $y1 [expr {$x2 + $margin}] $y2]
+        }
+    }
+    return $boxes
+}
+
+proc clock_wire_over {inst boxes} {
+    set cell [$inst getBBox]
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x1 < [$cell xMax] && [$cell xMin] < $x2 && $y1 < [$cell yMax] && [$cell yMin] < $y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Legalizes the given cells with every other cell locked in place, and
 # returns the number of fill cells that gave way to them.
 proc eco_legalize {new_insts fill_prefix} {
@@ -30,8 +94,17 @@ proc eco_legalize {new_insts fill_prefix} {
             lappend locked $inst
         }
     }
+    set keep [clock_keep_boxes $block]
+    set blockages [lmap box $keep { odb::dbBlockage_create $block {*}$box }]
+    puts "eco_legalize: [llength $blockages] placement blockages over held clock wiring on $::clock_keep_layers"
     detailed_placement
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    foreach inst $new_insts {
+        if {[clock_wire_over $inst $keep]} {
+            error "eco_legalize: [$inst getName] stands under held clock wiring"
+        }
+    }
 
     set moved_fill 0
     foreach entry $fill {

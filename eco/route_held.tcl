@@ -97,6 +97,25 @@ read_def ${stem}_held.def
 set_thread_count $threads
 set block [ord::get_db_block]
 
+# Keep-outs from the spacing check of earlier rounds (route_held_drc.tcl):
+# the router does not check corner spacing against the held special
+# wiring, so where an earlier route broke it against a held clock net,
+# which is never routed again for spacing, the place is an obstruction.
+set keepout_file [expr {[info exists ::env(ECO_KEEPOUT)] ? $::env(ECO_KEEPOUT) : ""}]
+set keepout_lines {}
+if {$keepout_file ne "" && [file exists $keepout_file]} {
+    set tech [[ord::get_db] getTech]
+    set file [open $keepout_file r]
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} continue
+        lassign $line layer x1 y1 x2 y2 name
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        lappend keepout_lines $line
+    }
+    close $file
+    puts "route_held: [llength $keepout_lines] keep-outs from earlier rounds"
+}
+
 # The global router finds clock nets through the timing graph, which needs
 # the clocks of the constraints.
 read_sdc constraints/func.sdc
@@ -107,6 +126,85 @@ read_sdc constraints/func.sdc
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -verbose
+
+# The router does not check corner-to-corner spacing against special
+# wiring, but it does against obstructions: with the held net3997 of run
+# R22 as special wiring its checker found no corner spacing to the routed
+# _00594_, with the same shapes as obstructions it found it. So every held
+# shape on a routing layer within 0.1 um of a routed net's guide on that
+# layer gets an obstruction of the same box on top of its special wiring,
+# which stays for the held net's own connections. A box that overlaps
+# another of its net's boxes shows the router a corner where the merged
+# shape has none, which can only keep a routed wire further off. This is
+# done in the spacing rounds (ECO_HELD_COPIES=1), which route a few nets:
+# over the first route's 515 nets it made 109,066 obstructions, and the
+# router ran about 4 min an iteration with 49 violations open and had not
+# ended its first attempt after 25 min.
+set copy_held [expr {[info exists ::env(ECO_HELD_COPIES)] && $::env(ECO_HELD_COPIES)}]
+proc bins_of {x1 y1 x2 y2} {
+    set bins {}
+    for {set bx [expr {$x1 / 2000}]} {$bx <= $x2 / 2000} {incr bx} {
+        for {set by [expr {$y1 / 2000}]} {$by <= $y2 / 2000} {incr by} {
+            lappend bins $bx,$by
+        }
+    }
+    return $bins
+}
+set near [dict create]
+foreach name [expr {$copy_held ? $routed : {}}] {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set layer [[$guide getLayer] getName]
+        set rect [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] \
+                       [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
+        foreach bin [bins_of {*}$rect] {
+            dict lappend near $layer,$bin $rect
+        }
+    }
+}
+proc near_guide {layer x1 y1 x2 y2} {
+    global near
+    foreach bin [bins_of $x1 $y1 $x2 $y2] {
+        if {![dict exists $near $layer,$bin]} continue
+        foreach rect [dict get $near $layer,$bin] {
+            lassign $rect gx1 gy1 gx2 gy2
+            if {$x1 < $gx2 && $gx1 < $x2 && $y1 < $gy2 && $gy1 < $y2} { return 1 }
+        }
+    }
+    return 0
+}
+set copies {}
+foreach net [expr {$copy_held ? [$block getNets] : {}}] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set boxes {}
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] x y
+                foreach via_box [$via getBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] ne "ROUTING"} continue
+                    lappend boxes [list $layer [expr {[$via_box xMin] + $x}] [expr {[$via_box yMin] + $y}] \
+                                               [expr {[$via_box xMax] + $x}] [expr {[$via_box yMax] + $y}]]
+                }
+            } else {
+                lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach entry $boxes {
+                lassign $entry layer x1 y1 x2 y2
+                if {[near_guide [$layer getName] $x1 $y1 $x2 $y2]} {
+                    odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+                    lappend copies [list [$layer getName] $x1 $y1 $x2 $y2 $name]
+                }
+            }
+        }
+    }
+}
+if {$copy_held} { puts "route_held: [llength $copies] held shapes near routed guides copied as obstructions" }
 
 # A first attempt stops after 10 iterations, which is enough to name the
 # held nets that the new routes run into. On the pol_inv patch the
@@ -170,6 +268,44 @@ if {$violations > 0} {
     set added {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
         if {[held_net $name] && $name ni $added} { lappend added $name }
+    }
+    # A violation at an obstruction names the held net whose shape it
+    # copies, or whose keep-out it is: that net is taken up, and a keep-out
+    # that a routed net cannot avoid gives way.
+    set pattern {srcs: obstruction:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set units [$block getDbUnitsPerMicron]
+    set at_obstructions [regexp -all -inline $pattern $report]
+    foreach copy $copies {
+        lassign $copy layer x1 y1 x2 y2 name
+        foreach {match bx1 by1 bx2 by2 blayer} $at_obstructions {
+            if {$blayer eq $layer && round($bx1 * $units) <= $x2 && $x1 <= round($bx2 * $units) &&
+                round($by1 * $units) <= $y2 && $y1 <= round($by2 * $units) && $name ni $added} {
+                puts "route_held: held $name at an obstruction violation, taken up"
+                lappend added $name
+            }
+        }
+    }
+    set kept {}
+    foreach keepout $keepout_lines {
+        lassign $keepout layer x1 y1 x2 y2 name
+        set hit 0
+        foreach {match bx1 by1 bx2 by2 blayer} $at_obstructions {
+            if {$blayer eq $layer && round($bx1 * $units) <= $x2 && $x1 <= round($bx2 * $units) &&
+                round($by1 * $units) <= $y2 && $y1 <= round($by2 * $units)} {
+                set hit 1
+            }
+        }
+        if {$hit} {
+            puts "route_held: keep-out $keepout blocks a routed net, its clock net is taken up"
+            if {$name ni $added} { lappend added $name }
+        } else {
+            lappend kept $keepout
+        }
+    }
+    if {[llength $kept] != [llength $keepout_lines]} {
+        set file [open $keepout_file w]
+        foreach keepout $kept { puts $file $keepout }
+        close $file
     }
     if {$added eq ""} { error "route_held: $violations violations left between routed nets" }
     take_up $added "$violations violations against held nets"
