@@ -272,7 +272,7 @@ if {$violations > 0} {
     # A violation at an obstruction names the held net whose shape it
     # copies, or whose keep-out it is: that net is taken up, and a keep-out
     # that a routed net cannot avoid gives way.
-    set pattern {srcs: obstruction:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    set pattern {srcs: [^\n]*obstruction:[^\n]*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
     set units [$block getDbUnitsPerMicron]
     set at_obstructions [regexp -all -inline $pattern $report]
     foreach copy $copies {
