@@ -209,8 +209,11 @@ if {$copy_held} { puts "route_held: [llength $copies] held shapes near routed gu
 # A first attempt stops after 10 iterations, which is enough to name the
 # held nets that the new routes run into. On the pol_inv patch the
 # violations against held wires still open then were open at the 18th
-# iteration too. Later attempts use the flow's 40.
-set iterations [expr {$::env(ECO_ATTEMPT) > 1 ? 40 : 10}]
+# iteration too. Later attempts use the flow's 40. A spacing round stops
+# after 10 in every attempt: with the copied shapes an iteration takes
+# about a minute, and in the first round of the trial the violations
+# fell to 5 by the 8th iteration and stayed there to the 11th.
+set iterations [expr {$::env(ECO_ATTEMPT) > 1 && !$copy_held ? 40 : 10}]
 
 utl::teeStringBegin
 set failed [catch {
