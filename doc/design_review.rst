@@ -414,9 +414,12 @@ The findings are listed below.
        other net is special wiring, so no kept wire end can stop that
        route. Held wires over new cells, held nets in a violation and
        the net of a pin that DRT-1231 names are routed as well. The
-       router does not check corner spacing against special wiring, and
-       those spacings stay open (S 17.2).
-     - run R22
+       router does not check corner spacing against special wiring, but
+       does against obstructions, so spacing rounds route the nets of
+       each such spacing again with the held shapes near them copied as
+       obstructions (S 17.2). New cells are legalized clear of held clock
+       wiring, so no clock net is routed again for them.
+     - runs R22, R23 and R24
 
 The areas below were worked through and held.
 
@@ -549,6 +552,25 @@ by the flow's trials or by reasoning. The last column gives their state.
        the whole block again after its repair, which costs about 47 min.
      - runs R14, R15 and R17, ECO trial of run R18
      - fixed in the flow; run R19's ECO stage routed clean
+   * - The held route's router sees held wires as special wiring and does
+       not check corner-to-corner spacing against them, so rerouted wires
+       broke it against kept wires (103 in run R22). The spacing rounds
+       route the nets of each such spacing again with the held shapes near
+       their guides copied as obstructions, which the router does check.
+       Copies on the guide's own layer missed the pads that vias put on
+       the layers between guide layers, and left spacings after every
+       round; copies on the layers above and below as well cleared them in
+       a trial (run R23).
+     - sign-off of run R22, trials of run R23
+     - open: see the README and the pending list for the figure of the
+       release run
+   * - A new cell placed under held clock wiring on M1 or M2 blocked the
+       access of its pins, and the route took that clock net up: routed
+       again, the clock trunk's repeater net moved an SRAM clock by 10 ps
+       and broke hold at FF (run R22). New cells are now legalized with
+       placement blockages over that wiring.
+     - sign-off of run R22, check on R22's placement in run R23
+     - fixed in the flow; the first route of run R23 took up no clock net
    * - The trunk's first level is the least predictable part of the tree on
        the global-route estimate: two trials that differ only below the
        trunk read under 59.5 and 83.3 ps at the right repeater's input.

@@ -949,7 +949,9 @@ Netlist edit           ``eco/apply_patch.tcl`` copies those cones into the datab
                        connects them by the names of registers, ports and macro pins,
                        and removes the gates that the old cones leave without a load
 Placement              each new cell starts beside the cells that it connects to and is
-                       legalized with every other cell locked
+                       legalized with every other cell locked, and with placement
+                       blockages over the held clock wiring on M1 and M2, a site wider
+                       on each side, so that no new cell stands under a clock wire
 Clock and scan         each new register takes the clock leaf of the nearest register
                        that the synthesized netlist clocks from the same net (the same
                        clock gate or clock port), and is stitched into that register's
@@ -959,16 +961,25 @@ Routing                the nets whose pins changed, and the held nets whose wire
                        scratch design in which every other net is special wiring, and
                        their wires are copied back; a held net in a violation, or on a
                        pin that DRT-1231 names, is routed in the next attempt as well
+Spacing rounds         the router's checker on the routed database names the spacings
+                       between routed and held nets; a round routes those nets again,
+                       the held signal net too, with the held shapes near their guides
+                       copied as obstructions and a keep-out where the held net is a
+                       clock net; every other wire, earlier routes included, is held
 Repair                 slew, capacitance, setup and hold on extracted parasitics, with
                        every net outside the ECO held, and the repaired nets routed in
                        the same way
 =====================  ==================================================================
 
-The router does not check corner-to-corner spacing on M2 and M3 against
-special wiring, so the held route can leave such spacings between a routed
-and a held wire, which sign-off then reports (run R22). A held clock net
+The router does not check corner-to-corner spacing against special
+wiring, but does against obstructions (run R23), so the held route left
+such spacings between routed and held wires, which sign-off reported in
+run R22; the spacing rounds find and route them again. A held clock net
 that is routed again moves the clock arrival of the registers behind it,
-which cost up to 4.2 ps of hold at FF in run R22.
+which cost up to 4.2 ps of hold at FF in run R22. There 65 of the 207
+new cells stood under or within a site of held clock wiring on M1 and M2,
+whose nets the route then took up; the placement blockages keep them
+clear of it (run R23).
 
 The sign-off configuration ``tcon_pixel_pol_inv.toml`` (``tcon_pixel-pol_inv``)
 includes the same limits, starts its ``[frozen]`` check from the release
