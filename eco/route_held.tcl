@@ -132,8 +132,9 @@ global_route -verbose
 # R22 as special wiring its checker found no corner spacing to the routed
 # _00594_, with the same shapes as obstructions it found it. So every held
 # shape on a routing layer within 0.1 um of a routed net's guide on that
-# layer gets an obstruction of the same box on top of its special wiring,
-# which stays for the held net's own connections. A box that overlaps
+# layer, or on the layer above or below it, gets an obstruction of the same
+# box on top of its special wiring, which stays for the held net's own
+# connections. A box that overlaps
 # another of its net's boxes shows the router a corner where the merged
 # shape has none, which can only keep a routed wire further off. This is
 # done in the spacing rounds (ECO_HELD_COPIES=1), which route a few nets:
@@ -155,11 +156,18 @@ foreach name [expr {$copy_held ? $routed : {}}] {
     set net [$block findNet $name]
     foreach guide [$net getGuides] {
         set box [$guide getBox]
-        set layer [[$guide getLayer] getName]
+        set level [[$guide getLayer] getRoutingLevel]
         set rect [list [expr {[$box xMin] - 100}] [expr {[$box yMin] - 100}] \
                        [expr {[$box xMax] + 100}] [expr {[$box yMax] + 100}]]
-        foreach bin [bins_of {*}$rect] {
-            dict lappend near $layer,$bin $rect
+        # The layers above and below as well: with copies on the guide's
+        # own layer alone each round of run R23 left spacings (11 after the
+        # third); with these the same state came to none between a routed
+        # and a held net in four rounds, and the sign-off check then found
+        # 7 between two routed nets, which the spacing check now counts.
+        foreach layer [list M[expr {$level - 1}] M$level M[expr {$level + 1}]] {
+            foreach bin [bins_of {*}$rect] {
+                dict lappend near $layer,$bin $rect
+            }
         }
     }
 }

@@ -11,7 +11,9 @@
 # route the routed database, where every net is regular, is checked by the
 # router's checker over the area of the routed nets. Each violation
 # between a routed and a held net names the nets of the next round: the
-# routed net, and the held net if it is a signal net. A held clock net is
+# routed net, and the held net if it is a signal net. A violation between
+# two routed nets names both: a round holds the nets of earlier routes and
+# rounds as special wiring, so its router did not see it (run R23). A held clock net is
 # not routed again, since that moves the clock arrival of its registers
 # (run R22); the violation's box becomes a keep-out instead, an
 # obstruction on its layer in the next round's scratch design. Violations
@@ -85,7 +87,18 @@ if {[catch {
         foreach name $nets {
             if {[dict exists $routed $name]} { lappend routed_nets $name } else { lappend held_names $name }
         }
-        if {[llength $routed_nets] != 1} continue
+        if {[llength $routed_nets] == 0} continue
+        # Two routed nets: one of them was held as special wiring while a
+        # later round routed the other, so both are routed again.
+        if {[llength $routed_nets] == 2} {
+            incr found
+            foreach name $routed_nets {
+                set db_name [dict get $routed $name]
+                if {$db_name ni $fix} { lappend fix $db_name }
+            }
+            puts "route_held_drc:   $type on $layer at $bx1 $by1 um, routed [join $routed_nets { and }]: both routed again"
+            continue
+        }
         set held_name [lindex $held_names 0]
         set routed_name [dict get $routed [lindex $routed_nets 0]]
         set held [$block findNet $held_name]
@@ -104,7 +117,7 @@ if {[catch {
         }
         puts "route_held_drc:   $type on $layer at $bx1 $by1 um, routed $routed_name, held [$held getName]: $action"
     }
-    puts "route_held_drc: $found violations between a routed and a held net"
+    puts "route_held_drc: $found violations between a routed net and a held or earlier routed net"
     if {$found > 0 && $last} {
         puts "route_held_drc: last round, $found violations left to the sign-off check"
     } elseif {$found > 0} {
