@@ -557,13 +557,16 @@ by the flow's trials or by reasoning. The last column gives their state.
        broke it against kept wires (103 in run R22). The spacing rounds
        route the nets of each such spacing again with the held shapes near
        their guides copied as obstructions, which the router does check.
-       Copies on the guide's own layer missed the pads that vias put on
-       the layers between guide layers, and left spacings after every
-       round; copies on the layers above and below as well cleared them in
-       a trial (run R23).
-     - sign-off of run R22, trials of run R23
-     - open: see the README and the pending list for the figure of the
-       release run
+       With copies on the guide's own layer the rounds left 13 in the
+       release run R24. Copies on the layers above and below as well
+       brought the spacings between a routed and a held net to none in a
+       trial, but the check then missed 7 between two routed nets, which
+       a round had routed with the other held; the check now counts
+       those. A round after the repair also routed a held SRAM data net
+       again and broke hold at FF by 5.1 ps, and no hold repair follows
+       it yet (run R23).
+     - sign-off of runs R22 and R24, trials of run R23
+     - open, 13 in run R24
    * - A new cell placed under held clock wiring on M1 or M2 blocked the
        access of its pins, and the route took that clock net up: routed
        again, the clock trunk's repeater net moved an SRAM clock by 10 ps

@@ -35,9 +35,10 @@ APB master          ``CTRL[2]`` is written and read back, where release 1.0 read
                     it as 0
 ==================  ==============================================================  =======
 
-In run R22 the functional ``clk`` reference of the budgets is also about
-10 ps later than in release 1.0 (section 4.2), which every neighbour timed
-against ``clk`` must take into account.
+In run R22 the functional ``clk`` reference of the budgets was about 10 ps
+later than in release 1.0 (section 4.2); in run R24, whose routes no
+longer took up the clock trunk, it is 355.2 ps at SS, 1.2 ps later than
+release 1.0's 354.0 ps.
 
 Release 1.0 passes sign-off. It is run R20, a ``make signoff`` from a clean
 checkout into an empty build folder, which gave SIGNOFF PASS with 29 checks
@@ -45,21 +46,17 @@ passed and every figure of run R19, a whole run of the current floorplan.
 The stage after detailed route of that flow repaired hold and slew and then
 routed the whole block again, with no violations left. The worst setup slack
 is 43.9 ps (functional mode, SS) and the worst hold slack 1.8 ps (shift
-mode, FF).
+mode, FF). Run R24 built it again with the same figures.
 
-Release 1.1 is run R22, the ECO on the R20 database, and it does not pass
-sign-off yet. On the final R22 database the sign-off command passes 26
-checks, LVS and the electrical checks among them, and setup in both modes at
-every corner, with a worst setup slack of 26.0 ps (functional mode, SS). It
-fails on routing, with corner spacing violations on M2 (20) and M3 (83), and
-on DRC, with corner-to-corner spacing errors under the rules M2.S.6 (15) and
-M3.S.6 (53). It fails on hold at FF in both modes. In the functional mode the
-worst hold slack is -3.4 ps at ``u_ring_hub.g_group[2].u_group.g_bank[1].u_bank.u_macro/we_in``
-(3 endpoints miss), and in the shift mode -4.2 ps on a path from
-``scan_in[15]`` (4 endpoints miss). It also fails on its record, which holds
-no figures of release 1.1 yet. The repair will change wires and buffers, so
-every figure of run R22 below must be confirmed on the repaired database
-before release 1.1 is handed over.
+Release 1.1 does not pass sign-off yet. Its release run R24 gave SIGNOFF
+OPEN: 26 checks passed, setup and hold in both modes at every corner among
+them, with a worst setup slack of 35.7 ps (functional mode, SS) and a worst
+hold slack of 0.8 ps (shift mode, FF). Routing fails on 13 corner spacings
+on M3 between rerouted and kept wires, DRC on 7 of them (M3.S.6) in the
+deck's windows, and the record holds no figures of release 1.1 yet. Run
+R22, the first trial, failed hold at FF by up to 4.2 ps. The spacings will
+be routed again, so every figure of 1.1 below must be confirmed on the
+database that passes before release 1.1 is handed over.
 
 Every measured figure below names its run. The views of section 11 are
 written from the final R22 database, and the figures taken from them name

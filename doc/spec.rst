@@ -974,7 +974,8 @@ Repair                 slew, capacitance, setup and hold on extracted parasitics
 The router does not check corner-to-corner spacing against special
 wiring, but does against obstructions (run R23), so the held route left
 such spacings between routed and held wires, which sign-off reported in
-run R22; the spacing rounds find and route them again. A held clock net
+run R22; the spacing rounds find and route them again, and left 13 on
+M3 in run R24. A held clock net
 that is routed again moves the clock arrival of the registers behind it,
 which cost up to 4.2 ps of hold at FF in run R22. There 65 of the 207
 new cells stood under or within a site of held clock wiring on M1 and M2,
@@ -989,24 +990,31 @@ database and bounds the size of the ECO by goals.
 ---------------------
 
 Run R22 built release 1.1 on the database of run R20, step by step in
-scratch folders. It does not pass sign-off. The figures below are the
-sign-off command's and the project's own checks' on its database.
+scratch folders. Run R24 is the release run of 1.1, a ``make signoff``
+that built release 1.0 again (SIGNOFF PASS, R20's figures) and the ECO on
+it; its clone was moved forward while it ran (run record R24). Neither
+passes sign-off: R24 gives SIGNOFF OPEN with routing, DRC and the record
+open. The figures below are the sign-off command's and the project's own
+checks' on their databases.
 
-=======================================  ==================  ======================
-Target                                   Limit               R22
-=======================================  ==================  ======================
-Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack
-Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)
-Routing and DRC                          clean               103 and 68 corner
-                                                             spacings on M2 and M3
-LVS, equivalence, frozen placement       pass                pass
-Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF
-Cells, synthesized and placed            \-                  25,307 and 28,339
-SLVT share                               32% or less         8.2%
-Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)
-``clk`` register skew at SS              94 ps               69.2 ps
-``clk`` insertion at SS                  470 ps              410.3 ps
-Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 ps)
-Clock slew at register pins, TT          60 ps               54.1 ps
-Clock tree slew, SS, TT and FF           60 ps               58.8 ps
-=======================================  ==================  ======================
+=======================================  ==================  ======================  ======================
+Target                                   Limit               R22                     R24
+=======================================  ==================  ======================  ======================
+Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack          +35.7 ps slack
+Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)     +0.8 ps (shift, FF)
+Routing                                  clean               103 corner spacings     13 corner spacings
+                                                             on M2 and M3            on M3
+DRC                                      clean               68 on M2 and M3         7 on M3 (74 windows)
+LVS, equivalence, frozen placement       pass                pass                    pass
+Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      5 edges, SS and FF
+Cells, synthesized and placed            \-                  25,307 and 28,339       25,307 and 28,341
+Cells added, removed, moved              \-                  213, 6, 0               215, 6, 0
+Nets with a changed wire                 \-                  534                     678
+SLVT share                               32% or less         8.2%                    8.2%
+Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)
+``clk`` register skew at SS              94 ps               69.2 ps                 59.5 ps
+``clk`` insertion at SS                  470 ps              410.3 ps                400.3 ps
+Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 ps)  41.1 ps
+Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps
+Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps
+=======================================  ==================  ======================  ======================

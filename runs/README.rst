@@ -40,6 +40,8 @@ R19     2026-12-26  ba5fe92     sign-off      +43.9     0           +1.8       0
 R20     2026-12-26  ba5fe92     sign-off      +43.9     0           +1.8       0         0      28,132
 R21     2026-12-26  ba5fe92     views         \-        \-          \-         \-        \-     \-
 R22     2026-12-26  ECO patch   sign-off      +26.0     0           -4.2       \-        68     28,339
+R23     2026-12-26  ECO patch   route         \-        \-          \-         \-        \-     \-
+R24     2026-12-26  ECO patch   sign-off      +35.7     0           +0.8       \-        7      28,341
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -74,7 +76,12 @@ shift models fixed. R22 is the ECO of release 1.1 on R20's database, with
 the RTL frozen at ``ba5fe92`` and the patch of ``eco/pol_inv``, made step
 by step in scratch folders; its figures are the sign-off command's, its DRC
 count the corner spacings that the deck reads, and its cell count the
-sign-off command's placed cells.
+sign-off command's placed cells. R23 holds the route trials of the ECO
+on R20's database, with no sign-off of its own but a partial one of its
+last trial. R24 is the release run of 1.1, a ``make signoff`` into an
+empty build folder whose clone was moved from ``25e9221`` to ``d4e4a1a``
+while it ran (its record lists each step); release 1.0 came out with R20's
+figures, and the row gives the sign-off command's figures of release 1.1.
 
 2 Records
 =========
@@ -106,6 +113,8 @@ R19     ``R19_closure_run.rst``                      every check passes; pending
 R20     ``R20_release_run.rst``                      release 1.0: SIGNOFF PASS from an empty folder
 R21     ``R21_shift_model_arcs.rst``                 shift models with the arcs of every scan port
 R22     ``R22_eco_trials.rst``                       release 1.1 not signed off: corner spacings, hold
+R23     ``R23_eco_spacing_trials.rst``               clock keep-clear placement, spacing rounds
+R24     ``R24_release_run_1_1.rst``                  release 1.1 OPEN: 13 corner spacings, record
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

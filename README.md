@@ -4,57 +4,60 @@
 
 ![Routed layout of run R19](runs/tcon_pixel_route.png)
 
+![Routed layout of release 1.1, run R24](runs/tcon_pixel_1_1_route.png)
+
 Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
 
-Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not signed off**. Its trial on R20's database (run R22, `runs/R22_eco_trials.rst`) passes 26 checks of its own sign-off configuration `tcon_pixel-pol_inv`. Routing and DRC fail on corner-to-corner spacings on M2 and M3 where rerouted nets meet kept wires, slack fails on hold at FF by up to 4.2 ps, and nothing is recorded for release 1.1 yet. Each of these is listed in `signoff/pending`. No release run of 1.1 from a clean checkout has been made, so release 1.1 has no commit of its own yet.
+Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not signed off**. Its release run R24 (`runs/R24_release_run_1_1.rst`), a `make signoff` into an empty build folder on the Makefile's thread counts, built release 1.0 again with SIGNOFF PASS and R20's figures, and gave SIGNOFF OPEN for `tcon_pixel-pol_inv`: 26 checks passed, hold and setup among them, and three are open in `signoff/pending`: 13 corner-to-corner spacings on M3 between rerouted and kept wires in the routing check, 7 of them in the DRC deck's windows, and the record, since no database of 1.1 passes yet. R24 is not a run of one commit: its clone began at `25e9221` and was moved forward to `d4e4a1a` while it ran, with the ECO's route scripts at `c916415` (the record lists each step). Commit `439a464` changes the spacing rounds so that they also copy kept shapes on the layers above and below each guide, and also route again a spacing between two rerouted nets. Its trial on R24's routed database (run R23) still left 7 such spacings between two rerouted nets, which led to the second change, and a 5.1 ps hold miss at FF on an SRAM data net that a round routed again after the repair; no release run of it has been made.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run that gave it. R22 is the ECO on R20's database, made step by step in scratch folders. Run records are in `runs/`.
+The table gives each target of the specification against the measured figure and the run that gave it. R24 is the release run of 1.1 (with R20's database of 1.0 rebuilt in the same run). Run records are in `runs/`.
 
-| Target | Specification | R20, release 1.0 (`5a44998`) | R22, release 1.1 trial |
+| Target | Specification | R20, release 1.0 (`5a44998`) | R24, release 1.1 (`d4e4a1a`, see above) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | FAIL: 26 passed; routing, drc, slack and record fail (`signoff/pending`) |
+| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | OPEN: 26 passed; routing, drc and record open (`signoff/pending`) |
 | Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
-| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +26.0 ps |
-| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | -3.4 ps (func, FF, SRAM `we_in`) and -4.2 ps (shift, FF); SS and TT met |
+| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +35.7 ps |
+| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | +0.8 ps (shift, FF); +3.6 ps (func, FF) |
 | Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 |
 | Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
-| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,339 placed |
+| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,341 placed |
 | Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same (frozen) |
 | Starting utilization | 54% | 54.00% | the same (frozen) |
 | SLVT share | <= 32% of cells | 8.0% | 8.2% |
 | Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | 1.83% on the worse rail (VSS) |
-| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (`scripts/power_parts.tcl` at TT, 48 + 9 + 3.78 + 4.33) |
+| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R22's database, integration notes; not measured again on R24's) |
 | Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | passes |
-| Clock slew at registers, TT | <= 60 ps | 41.6 ps | 54.1 ps |
-| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 40.9 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
-| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 69.2 ps, 341.0 to 410.3 ps |
-| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 58.8 ps worst (`pclk`, SS) |
-| DRC, LVS | clean | pass | LVS passes; DRC 68 corner spacings on M2 and M3 |
+| Clock slew at registers, TT | <= 60 ps | 41.6 ps | 42.7 ps |
+| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 41.1 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
+| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 59.5 ps, 340.8 to 400.3 ps |
+| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 51.0 ps worst (`clk`, SS) |
+| DRC, LVS | clean | pass | LVS passes; DRC 7 corner spacings on M3 in the deck's 74 windows |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | pass | pass: 30 of 30 and 19 of 20; 100% lines, 99.4% branches |
 
 The power by part is the specification's fixed estimates for the 22 macros (57 mW) and the logic and clock network from `report_power` at TT on the workload's activity. The `signoff` power figure (130.9 mW for R20) also counts the placeholder energies of the SRAM views (65.7 mW), which carry no real power (integration notes 10.4). The static drop was judged at that higher figure, so the drop result stands.
 
-The ECO's own figures on R20's database are given below.
+The ECO's own figures are given below, from the sign-off command's `goals` figures and the flow's logs.
 
-| ECO figure | R22 |
+| ECO figure | R24 |
 |---|---|
 | Registers changed, added, removed | 2, 21, 0 (functional patch of the two synthesized netlists) |
-| Cells added, removed, moved, resized | 213 added (207 of the patch, 6 of the repair), 6 removed, 0 moved, 0 resized |
-| Nets routed again | 534 (333 whose pins changed, 179 kept nets over new cells, 18 in a violation, 17 of the repair, with overlaps) |
-| Run time | about 32 min from synthesis to GDS, of which the two held routes take about 24 min on 8 threads, against about 1 h 20 min from synthesis to GDS for the whole flow (run R20) |
+| Cells added, removed, moved | 215 added (207 of the patch, 8 of the repair), 6 removed, 0 moved |
+| Nets routed again | 678 with a changed wire (the routes named 705: 333 whose pins changed, 182 kept nets over new cells, 7 in a violation, the nets of the spacing rounds, 40 of the repair's route, with overlaps) |
+| Clock nets routed again | the 21 leaves that the new registers joined, and one `pclk` leaf |
+| Run time | 1 h 24 min from the ECO's synthesis to its GDS, 37 min of it in the spacing rounds, against 2 h 2 min to GDS for the whole flow in the same run (1 h 20 min in R20, alone); both shared the machine with trials |
 
 ## Status
 
 Closed for release 1.0: every target of the specification in runs R19 and R20.
 
-Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place, and the bench, coverage, mutants, equivalence, frozen check and goals pass. Open:
+Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place, and in run R24 every check but routing, DRC and record passes, hold included. Open:
 
-- 103 corner-to-corner spacings on M2 and M3 in the routing check, and 68 in DRC, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring. Three attempts missed it (`signoff/pending`).
-- Hold misses of -3.4 ps (func, FF) and -4.2 ps (shift, FF), after kept clock nets in a violation were routed again in R22. A trial that never routes a kept clock net again still had 10 routing violations after its second attempt and had not finished.
-- A release run of 1.1 from a clean checkout, which also builds release 1.0 again, has not been made.
-- The views of release 1.1 are written from R22's database, which is not signed off. Their pin tables list the same pins in the same order at the same places with the same budgets as release 1.0, but the reference clock edge of the `clk` budgets in the func mode comes 10.5 ps later at SS (364.5 against 354.0 ps), the same cause as the hold misses, so the headings of the committed tables changed.
+- 13 corner-to-corner spacings on M3 in the routing check, 7 in the DRC deck's windows, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring, but does against obstructions. Four attempts missed it (`signoff/pending`). The rounds of commit `439a464` copy three layers and also take pairs of rerouted nets; they are tried in run R23 only in part, and a round after the repair must be followed by a hold repair, which the flow does not do yet.
+- The record of release 1.1, which needs a database that passes.
+- Run R24 is not a run of one commit from a clean checkout (see above), so the release run of 1.1 asked for is still to be made, at the commit that clears the spacings.
+- The views of release 1.1 are written from R24's database, which is not signed off. Every views check passed except the comparison of the committed pin tables, which differed only in the headings: the `clk` reference edge of the func budgets is 355.2 ps at SS in R24 (364.5 in R22, 354.0 in release 1.0). The committed tables are now those of R24's views, and pass against them. Pins, order, places and budgets are those of release 1.0.
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
