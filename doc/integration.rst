@@ -58,9 +58,11 @@ R22, the first trial, failed hold at FF by up to 4.2 ps. The spacings will
 be routed again, so every figure of 1.1 below must be confirmed on the
 database that passes before release 1.1 is handed over.
 
-Every measured figure below names its run. The views of section 11 are
-written from the final R22 database, and the figures taken from them name
-run R22.
+Every measured figure below names its run. The views that ``make views``
+writes are now those of run R24's database, and the pin tables of
+sections 7 and 8 are generated from them; the other figures of 1.1 below,
+taken from the views of run R22, name run R22 and were not measured again
+on R24's database.
 The outline, the block pins, the supply pins and the pin order are those of
 run R19 in both releases.
 
