@@ -448,30 +448,16 @@ $(ECO_DIR)/3_routed.stamp: $(ECO_DIR)/2_patched.stamp FORCE
 $(ECO_DIR)/3_routed.odb: $(ECO_DIR)/3_routed.stamp $(ECO_DIR)/2_patched.odb
 	eco/route_held.sh $(ECO_DIR)/2_patched.odb $(ECO_DIR)/2_patched.nets $@ $(ECO_THREADS) $(ECO_DIR)/2_patched.cells
 
-# Repair on extracted parasitics, and a second route when it changed
-# anything
+# Repair on extracted parasitics and a route of what it changed, until a
+# repair changes nothing
 eco-repair: $(ECO_DIR)/6_eco.odb
 
-$(ECO_DIR)/4_repaired.stamp: $(ECO_DIR)/3_routed.stamp FORCE
-	+@scripts/stamp.sh $@ $< eco/extract.tcl eco/repair.tcl eco/legalize.tcl $(ASAP7)/rcx_patterns.rules \
-	    $(PLATFORM_INPUTS) $(FUNC_INPUTS)
+$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/3_routed.stamp FORCE
+	+@scripts/stamp.sh $@ $< eco/close_timing.sh eco/extract.tcl eco/repair.tcl eco/legalize.tcl \
+	    $(ASAP7)/rcx_patterns.rules $(FUNC_INPUTS) $(ECO_ROUTE_INPUTS)
 
-$(ECO_DIR)/4_repaired.odb: $(ECO_DIR)/4_repaired.stamp $(ECO_DIR)/3_routed.odb
-	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_SPEF=$(ECO_DIR)/3_routed.spef \
-	    $(OPENROAD) -log $(ECO_DIR)/3_extract.log eco/extract.tcl
-	ECO_IN=$(ECO_DIR)/3_routed.odb ECO_OUT=$@ ECO_SPEF=$(ECO_DIR)/3_routed.spef ECO_PREFIX=$(ECO_NAME) \
-	    ECO_NETS="$(ECO_DIR)/3_routed_routed.nets" \
-	    $(OPENROAD) -log $(ECO_DIR)/4_repaired.log eco/repair.tcl
-
-$(ECO_DIR)/6_eco.stamp: $(ECO_DIR)/4_repaired.stamp FORCE
-	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
-
-$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/4_repaired.odb
-	if [ -s $(ECO_DIR)/4_repaired.nets ]; then \
-	    eco/route_held.sh $(ECO_DIR)/4_repaired.odb $(ECO_DIR)/4_repaired.nets $@ $(ECO_THREADS) $(ECO_DIR)/4_repaired.cells; \
-	else \
-	    cp $(ECO_DIR)/4_repaired.odb $@; \
-	fi
+$(ECO_DIR)/6_eco.odb: $(ECO_DIR)/6_eco.stamp $(ECO_DIR)/3_routed.odb
+	eco/close_timing.sh $(ECO_DIR)/3_routed.odb $(ECO_DIR)/3_routed_routed.nets $@ $(ECO_THREADS) $(ECO_NAME)
 
 # Final database, views for sign-off and GDS, with the base flow's own
 # final and GDS scripts

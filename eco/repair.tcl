@@ -122,7 +122,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 repair_design -slew_margin 15 -cap_margin 15
 
@@ -142,12 +142,27 @@ foreach inst $changed_insts { puts $file [$inst getName] }
 close $file
 puts "repair: $moved_fill fill cells gave way"
 
+# A resized cell keeps its nets but not its pin shapes, so its nets are
+# routed again as well.
+set resized_nets {}
+foreach inst $changed_insts {
+    if {![dict exists $masters [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        dict set resized_nets [$net getName] 1
+    }
+}
+puts "repair: [dict size $resized_nets] nets of resized cells"
+
 set file [open [file rootname $out].nets w]
 set taken 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terminals $net]
+        && ![dict exists $resized_nets $name]} continue
     puts $file $name
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
