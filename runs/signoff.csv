@@ -14,3 +14,18 @@ tcon_pixel,setup_slack_ns,0.043889
 tcon_pixel,synth_cells,24934
 tcon_pixel,timed_endpoints,25490
 tcon_pixel,wire_length_um,308908
+tcon_pixel-pol_inv,bench_line_in_cycles,540
+tcon_pixel-pol_inv,bench_line_out_cycles,405
+tcon_pixel-pol_inv,cell_area_um2,4375.97
+tcon_pixel-pol_inv,core_area_um2,31894.4
+tcon_pixel-pol_inv,die_area_um2,33837.4
+tcon_pixel-pol_inv,excepted_endpoints,2084
+tcon_pixel-pol_inv,exceptions,17
+tcon_pixel-pol_inv,hold_slack_ns,0.002303
+tcon_pixel-pol_inv,max_delays_ns,4.941
+tcon_pixel-pol_inv,period_ns,0.941
+tcon_pixel-pol_inv,power_mw,130.898
+tcon_pixel-pol_inv,setup_slack_ns,0.033656
+tcon_pixel-pol_inv,synth_cells,25307
+tcon_pixel-pol_inv,timed_endpoints,25576
+tcon_pixel-pol_inv,wire_length_um,311040

@@ -63,15 +63,15 @@ mark_pol[0] leaves six gates of their old cones without a load"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# From run R24: the patch adds 186 gates and 21 registers and its repair
-# 8 buffers; it removes the 6 dead gates of the two old cones; no kept cell
+# From run R25: the patch adds 186 gates and 21 registers and its repair
+# 6 buffers; it removes the 6 dead gates of the two old cones; no kept cell
 # moves. The first route took the 333 nets whose pins changed, 182 held
 # nets over new cells, 7 held nets in a violation of its first attempt and
-# the nets of its spacing rounds, 677 in all; the repair's route took 40;
-# together they name 705 nets, which bounds the nets whose wires differ.
+# the nets of its spacing rounds, 630 in all; the repair's route took 21;
+# together they name 645 nets, which bounds the nets whose wires differ.
 [[goal]]
 figure = "cells_added"
-max    = 215
+max    = 213
 
 [[goal]]
 figure = "cells_removed"
@@ -83,4 +83,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 705
+max    = 645

@@ -8,56 +8,54 @@
 
 Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
 
-Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not signed off**. Its release run R24 (`runs/R24_release_run_1_1.rst`), a `make signoff` into an empty build folder on the Makefile's thread counts, built release 1.0 again with SIGNOFF PASS and R20's figures, and gave SIGNOFF OPEN for `tcon_pixel-pol_inv`: 26 checks passed, hold and setup among them, and three are open in `signoff/pending`: 13 corner-to-corner spacings on M3 between rerouted and kept wires in the routing check, 7 of them in the DRC deck's windows, and the record, since no database of 1.1 passes yet. R24 is not a run of one commit: its clone began at `25e9221` and was moved forward to `d4e4a1a` while it ran, with the ECO's route scripts at `c916415` (the record lists each step). Commit `439a464` changes the spacing rounds so that they also copy kept shapes on the layers above and below each guide, and also route again a spacing between two rerouted nets. Its trial on R24's routed database (run R23) still left 7 such spacings between two rerouted nets, which led to the second change, and a 5.1 ps hold miss at FF on an SRAM data net that a round routed again after the repair; no release run of it has been made.
+Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not yet signed off**, since its release run has not been made. Run R25 (`runs/R25_eco_closure_trial.rst`) built the ECO at commit `f098456` on the release 1.0 database of run R24 (R20's figures) and passed every check of the sign-off command for `tcon_pixel-pol_inv` and every own check. Its verdict was SIGNOFF FAIL only because the three rows that R24 had left in `signoff/pending` no longer had anything failing under them. Those rows are removed and R25's figures are recorded in `runs/signoff.csv`. The release run of 1.1, a `make signoff` from a clean checkout into an empty build folder, is still to be made. R24 (`runs/R24_release_run_1_1.rst`) was not a run of one commit and left 13 corner spacings on M3.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run that gave it. R24 is the release run of 1.1 (with R20's database of 1.0 rebuilt in the same run). Run records are in `runs/`.
+The table gives each target of the specification against the measured figure and the run that gave it. R25 is the ECO of 1.1 on R24's database of 1.0, which has R20's figures. Run records are in `runs/`.
 
-| Target | Specification | R20, release 1.0 (`5a44998`) | R24, release 1.1 (`d4e4a1a`, see above) |
+| Target | Specification | R20, release 1.0 (`5a44998`) | R25, release 1.1 ECO (`f098456`) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | OPEN: 26 passed; routing, drc and record open (`signoff/pending`) |
+| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | FAIL only on R24's three pending rows, under which nothing failed; 26 passed, and routing, drc and record passed every item of their own |
 | Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
-| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +35.7 ps |
-| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | +0.8 ps (shift, FF); +3.6 ps (func, FF) |
+| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +33.7 ps |
+| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | +2.3 ps (shift, FF); +3.7 ps (func, FF) |
 | Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 |
 | Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
-| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,341 placed |
+| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,339 placed |
 | Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same (frozen) |
 | Starting utilization | 54% | 54.00% | the same (frozen) |
 | SLVT share | <= 32% of cells | 8.0% | 8.2% |
 | Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | 1.83% on the worse rail (VSS) |
-| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R22's database, integration notes; not measured again on R24's) |
+| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R22's database, integration notes; not measured again on R25's) |
 | Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | passes |
 | Clock slew at registers, TT | <= 60 ps | 41.6 ps | 42.7 ps |
-| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 41.1 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
-| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 59.5 ps, 340.8 to 400.3 ps |
-| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 51.0 ps worst (`clk`, SS) |
-| DRC, LVS | clean | pass | LVS passes; DRC 7 corner spacings on M3 in the deck's 74 windows |
+| Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 40.9 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
+| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 58.7 ps, 341.1 to 399.8 ps |
+| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 51.7 ps worst (`clk`, SS) |
+| DRC, LVS | clean | pass | pass |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | pass | pass: 30 of 30 and 19 of 20; 100% lines, 99.4% branches |
 
 The power by part is the specification's fixed estimates for the 22 macros (57 mW) and the logic and clock network from `report_power` at TT on the workload's activity. The `signoff` power figure (130.9 mW for R20) also counts the placeholder energies of the SRAM views (65.7 mW), which carry no real power (integration notes 10.4). The static drop was judged at that higher figure, so the drop result stands.
 
 The ECO's own figures are given below, from the sign-off command's `goals` figures and the flow's logs.
 
-| ECO figure | R24 |
+| ECO figure | R25 |
 |---|---|
 | Registers changed, added, removed | 2, 21, 0 (functional patch of the two synthesized netlists) |
-| Cells added, removed, moved | 215 added (207 of the patch, 8 of the repair), 6 removed, 0 moved |
-| Nets routed again | 678 with a changed wire (the routes named 705: 333 whose pins changed, 182 kept nets over new cells, 7 in a violation, the nets of the spacing rounds, 40 of the repair's route, with overlaps) |
-| Clock nets routed again | the 21 leaves that the new registers joined, and one `pclk` leaf |
-| Run time | 1 h 24 min from the ECO's synthesis to its GDS, 37 min of it in the spacing rounds, against 2 h 2 min to GDS for the whole flow in the same run (1 h 20 min in R20, alone); both shared the machine with trials |
+| Cells added, removed, moved | 213 added (207 of the patch, 6 of the repair), 6 removed, 0 moved |
+| Nets routed again | 624 with a changed wire (the routes named 645: 333 whose pins changed, 182 kept nets over new cells, 7 in a violation, the nets of the spacing rounds, 21 of the repair's route, with overlaps) |
+| Clock nets routed again | leaves that the new registers joined, and one `pclk` net that a spacing round took up |
+| Run time | 52 min from the ECO's route to its GDS in R25 (synthesis, patch and placement, about 5 min in R24, were kept from R24), against 1 h 20 min to GDS for the whole flow in R20 |
 
 ## Status
 
 Closed for release 1.0: every target of the specification in runs R19 and R20.
 
-Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place, and in run R24 every check but routing, DRC and record passes, hold included. Open:
+Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place. In run R25 every check of the sign-off command and every own check passes on the ECO's database, and `signoff/pending` is empty. Open:
 
-- 13 corner-to-corner spacings on M3 in the routing check, 7 in the DRC deck's windows, where rerouted nets meet kept wires. The router of the held route does not check corner spacing against the kept wires, which it sees as special wiring, but does against obstructions. Four attempts missed it (`signoff/pending`). The rounds of commit `439a464` copy three layers and also take pairs of rerouted nets; they are tried in run R23 only in part, and a round after the repair must be followed by a hold repair, which the flow does not do yet.
-- The record of release 1.1, which needs a database that passes.
-- Run R24 is not a run of one commit from a clean checkout (see above), so the release run of 1.1 asked for is still to be made, at the commit that clears the spacings.
-- The views of release 1.1 are written from R24's database, which is not signed off. Every views check passed except the comparison of the committed pin tables, which differed only in the headings: the `clk` reference edge of the func budgets is 355.2 ps at SS in R24 (364.5 in R22, 354.0 in release 1.0). The committed tables are now those of R24's views, and pass against them. Pins, order, places and budgets are those of release 1.0.
+- The release run of 1.1, a `make signoff` from a clean checkout of one commit into an empty build folder. R24 was not such a run.
+- The views of release 1.1 were written from R25's database. Every views check passed except the comparison of the committed pin tables, which differed only in their headings: the `clk` reference edge of the func budgets is 354.9 ps at SS (355.2 in R24, 354.0 in release 1.0). The committed tables are now those of R25's views. Pins, order, places and budgets are those of release 1.0.
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
