@@ -368,6 +368,11 @@ pictures: $(BUILD)/4_place.odb $(BUILD)/6_final.odb
 	PICTURE_DB=$(BUILD)/6_final.odb PICTURE_RESOLUTION=0.4 PICTURE_OUT=runs/tcon_pixel_route.png \
 	    $(OPENROAD) -log $(BUILD)/picture_route.log flow/picture.tcl
 
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/6_final.odb
+	PICTURE_DB=$< PICTURE_RESOLUTION=0.4 PICTURE_OUT=runs/tcon_pixel_1_1_route.png \
+	    $(OPENROAD) -log $(ECO_DIR)/picture_route.log flow/picture.tcl
+
 # ----------------------------------------------------------------------
 # ECO pol_inv: sources
 # ----------------------------------------------------------------------

@@ -418,8 +418,9 @@ The findings are listed below.
        does against obstructions, so spacing rounds route the nets of
        each such spacing again with the held shapes near them copied as
        obstructions (S 17.2). New cells are legalized clear of held clock
-       wiring, so no clock net is routed again for them.
-     - runs R22, R23 and R24
+       wiring, so no clock net is routed again for them. Every route is
+       followed by extraction and a repair until a repair changes no cell.
+     - runs R22, R23, R24 and R25
 
 The areas below were worked through and held.
 
@@ -563,17 +564,21 @@ by the flow's trials or by reasoning. The last column gives their state.
        trial, but the check then missed 7 between two routed nets, which
        a round had routed with the other held; the check now counts
        those. A round after the repair also routed a held SRAM data net
-       again and broke hold at FF by 5.1 ps, and no hold repair follows
-       it yet (run R23).
-     - sign-off of runs R22 and R24, trials of run R23
-     - open, 13 in run R24
+       again and broke hold at FF by 5.1 ps (run R23), so every route is
+       now followed by extraction and a repair until a repair changes no
+       cell (S 17.2).
+     - sign-off of runs R22, R24 and R25, trials of run R23
+     - fixed in the flow; none in run R25, whose hold is +2.3 ps
    * - A new cell placed under held clock wiring on M1 or M2 blocked the
        access of its pins, and the route took that clock net up: routed
        again, the clock trunk's repeater net moved an SRAM clock by 10 ps
        and broke hold at FF (run R22). New cells are now legalized with
        placement blockages over that wiring.
      - sign-off of run R22, check on R22's placement in run R23
-     - fixed in the flow; the first route of run R23 took up no clock net
+     - fixed in the flow; the first route of run R23 took up no clock net.
+       In run R25 the first spacing round took up one ``pclk`` net
+       (``clknet_3_5_0_pclk``), whose keep-out blocked a routed net; sign-off
+       timing passes with it
    * - The trunk's first level is the least predictable part of the tree on
        the global-route estimate: two trials that differ only below the
        trunk read under 59.5 and 83.3 ps at the right repeater's input.

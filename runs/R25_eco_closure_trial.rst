@@ -126,6 +126,10 @@ and 228.8 in R24's views) and in the second reference edge of the same
 heading (342.2 ps at SS, 341.9 in R24).
 The tables from this run's views are committed with the run.
 
+The layout picture of release 1.1, ``runs/tcon_pixel_1_1_route.png``, is
+now made from this run's final database by ``flow/picture.tcl``
+(``make eco-picture``).
+
 5 Not checked
 =============
 

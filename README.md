@@ -4,7 +4,7 @@
 
 ![Routed layout of run R19](runs/tcon_pixel_route.png)
 
-![Routed layout of release 1.1, run R24](runs/tcon_pixel_1_1_route.png)
+![Routed layout of release 1.1, run R25](runs/tcon_pixel_1_1_route.png)
 
 Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
 
