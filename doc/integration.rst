@@ -20,9 +20,11 @@ to place, time, power and test the block.
 
 Release 1.1 adds the field ``POL_INV`` (``CTRL[2]``), which inverts
 ``sd_pol`` on every line. It is delivered as a functional ECO on the release
-1.0 database. The ECO adds 21 registers and 186 gates and removes six gates.
-Every other cell keeps its place, no pin moves, and only the nets of the ECO
-are routed again. The changes seen by each neighbour are given below.
+1.0 database. The ECO adds 21 registers and 186 gates and removes six gates,
+and its timing repair adds six buffers (run R25). Every other cell keeps its
+place and no pin moves. Only the nets of the ECO and held nets near its cells
+are routed again, and 624 nets have a changed wire in run R25. The changes
+seen by each neighbour are given below.
 
 ==================  ==============================================================  =======
 Neighbour           Change in release 1.1                                           Section
@@ -35,10 +37,8 @@ APB master          ``CTRL[2]`` is written and read back, where release 1.0 read
                     it as 0
 ==================  ==============================================================  =======
 
-In run R22 the functional ``clk`` reference of the budgets was about 10 ps
-later than in release 1.0 (section 4.2); in run R24, whose routes no
-longer took up the clock trunk, it is 355.2 ps at SS, 1.2 ps later than
-release 1.0's 354.0 ps.
+In run R25 the functional ``clk`` reference of the budgets is 354.9 ps at
+SS, 0.9 ps later than the 354.0 ps of release 1.0 (section 4.2).
 
 Release 1.0 passes sign-off. It is run R20, a ``make signoff`` from a clean
 checkout into an empty build folder, which gave SIGNOFF PASS with 29 checks
@@ -48,23 +48,22 @@ routed the whole block again, with no violations left. The worst setup slack
 is 43.9 ps (functional mode, SS) and the worst hold slack 1.8 ps (shift
 mode, FF). Run R24 built it again with the same figures.
 
-Release 1.1 does not pass sign-off yet. Its release run R24 gave SIGNOFF
-OPEN: 26 checks passed, setup and hold in both modes at every corner among
-them, with a worst setup slack of 35.7 ps (functional mode, SS) and a worst
-hold slack of 0.8 ps (shift mode, FF). Routing fails on 13 corner spacings
-on M3 between rerouted and kept wires, DRC on 7 of them (M3.S.6) in the
-deck's windows, and the record holds no figures of release 1.1 yet. Run
-R22, the first trial, failed hold at FF by up to 4.2 ps. The spacings will
-be routed again, so every figure of 1.1 below must be confirmed on the
-database that passes before release 1.1 is handed over.
+Release 1.1 is not signed off yet. Run R25 built the ECO on the release 1.0
+database of run R24, and on its database every check of the ``signoff``
+command and every own check passes. The worst setup slack is 33.7 ps
+(functional mode, SS) and the worst hold slack 2.3 ps (shift mode, FF), and
+routing and DRC find no violation. The verdict of that run was SIGNOFF FAIL
+only because three pending rows left by run R24 had nothing failing under
+them, and those rows have been removed. Runs R22 and R24, the earlier
+builds of the ECO, left corner spacings open, and run R22 also missed hold
+at FF. The release run R26, a ``make signoff`` from a clean checkout, is
+being made, and its result is not given here.
 
-Every measured figure below names its run. The views that ``make views``
-writes are now those of run R24's database, and the pin tables of
-sections 7 and 8 are generated from them; the other figures of 1.1 below,
-taken from the views of run R22, name run R22 and were not measured again
-on R24's database.
-The outline, the block pins, the supply pins and the pin order are those of
-run R19 in both releases.
+Every measured figure below names its run. The figures of release 1.1 were
+measured on the database of run R25 and on the views written from it, and
+the pin tables of sections 7 and 8 are generated from those views. The
+outline, the block pins, the supply pins and the pin order are those of run
+R19 in both releases.
 
 Run R19 differs from run R17, whose views were delivered earlier, in the
 orientation of the top macro row (section 2.1), in the clock tree and in
@@ -94,7 +93,7 @@ Die area               33,837 um2
 Aspect ratio (core)    3.97
 =====================  ==========================
 
-The abstracts of runs R19 and R22 have this outline, and the chip floorplan
+The abstracts of runs R19 and R25 have this outline, and the chip floorplan
 should reserve it.
 
 The 16 ring banks stand in two rows of eight, flush with the top and bottom
@@ -185,7 +184,7 @@ modes. Both are buffered inside the block from their pins, and the ports
 are timed from their rising edges.
 
 =========  ========  ========================  =======================  ==================
-Clock      Pin edge  Period, func / shift      Uncertainty              Registers, R22
+Clock      Pin edge  Period, func / shift      Uncertainty              Registers, R25
 =========  ========  ========================  =======================  ==================
 ``clk``    bottom    941 ps / 10 ns            30 ps setup, 8 ps hold   5,365
 ``pclk``   right     10 ns / 10 ns             30 ps setup, 8 ps hold   173
@@ -193,31 +192,32 @@ Clock      Pin edge  Period, func / shift      Uncertainty              Register
 
 The ECO's registers are clocked from the leaves of the existing trees. The
 insertion delay from each clock pin is given below. The clock report of run
-R22 gives the late arrival at the register clock pins, SRAMs excluded, with
-the 5% OCV derate at SS in the functional mode. The timing models of run R22
+R25 gives the late arrival at the register clock pins, SRAMs excluded, with
+the 5% OCV derate at SS in the functional mode. The timing models of run R25
 give the clock tree path from the pin without derates.
 
 ==========================================  ==========================  ==========================
-Figure, run R22                             ``clk``                     ``pclk``
+Figure, run R25                             ``clk``                     ``pclk``
 ==========================================  ==========================  ==========================
-Insertion to the registers, SS              341.0 to 410.3 ps           89.1 to 187.3 ps
-Clock tree path in the model, SS            203.0 to 417.2 ps           61.9 to 173.4 ps
-Clock tree path in the model, TT            159.5 to 317.6 ps           48.1 to 127.9 ps
-Clock tree path in the model, FF            134.7 to 262.8 ps           40.4 to 103.2 ps
-Pin capacitance in the model, SS, TT, FF    2.6, 2.8, 3.0 fF            5.7, 5.8, 5.9 fF
+Insertion to the registers, SS              341.1 to 399.8 ps           89.0 to 186.1 ps
+Clock tree path in the model, SS            203.1 to 406.2 ps           61.7 to 172.2 ps
+Clock tree path in the model, TT            159.6 to 306.7 ps           48.0 to 127.0 ps
+Clock tree path in the model, FF            134.7 to 252.1 ps           40.2 to 102.3 ps
+Pin capacitance in the model, SS, TT, FF    2.6, 2.8, 3.0 fF            5.7, 5.8, 6.0 fF
 ==========================================  ==========================  ==========================
 
 The specification limits the insertion of ``clk`` to 470 ps and its register
-skew to 94 ps (*tcon_pixel Pixel Path Specification*, section 9). Run R22
-meets both at SS, with insertion up to 410.3 ps and a register skew of 69.2
+skew to 94 ps (*tcon_pixel Pixel Path Specification*, section 9). Run R25
+meets both at SS, with insertion up to 399.8 ps and a register skew of 58.7
 ps, against 398.3 and 57.9 ps in run R19. The ``clk`` tree of run R19 has a
 copy of a clock gate in every eighth of the strip that holds registers of
 that gate, a first trunk level split per quarter and strong leaf buffers. In
-run R22 the ``clk`` registers from x 160 um to the right end of the strip
-are clocked 6 to 12 ps later than in run R19 (mean of each 40 um region at
-SS), and those to the left of it within 0.5 ps. No clock pin is over the
-clock slew limit of 60 ps at any corner in either run. The worst clock slew
-of run R22 is 58.8 ps, at a ``pclk`` register at SS.
+run R25 the ``clk`` registers from x 160 um to the right end of the strip
+are clocked 1.0 to 2.3 ps later than in release 1.0 (mean of each 40 um
+region at SS), and those to the left of it 0.5 to 0.6 ps later. No clock pin
+is over the clock slew limit of 60 ps at any corner in either release. The
+worst clock slew of run R25 is 51.7 ps, at the input of the ``clk`` tree's
+centre buffer at SS, and the worst at a register is 48.0 ps (``pclk``, SS).
 
 4.2 Reference edge of the budgets
 ---------------------------------
@@ -227,22 +227,23 @@ reference register of its clock, not from the ``clk`` or ``pclk`` pin. The
 reference is the register whose latency is nearest the mean latency of all
 registers of that clock at every corner, and it is chosen again for each
 database. Its latency is taken midway between its early and late arrival.
-The references of run R22 are given below, from the reference files of the
+The references of run R25 are given below, from the reference files of the
 views, as latency in ps from the clock pin. They are the registers of run
-R19. The functional ``clk`` reference is 10.5, 10.1 and 9.7 ps later than in
-run R19 at SS, TT and FF, and every other latency at most 1.5 ps later.
+R19. The functional ``clk`` reference is 0.9, 0.9 and 0.8 ps later than in
+run R19 at SS, TT and FF, and every other latency at most 2.0 ps later
+(shift mode ``pclk`` at SS).
 
 =====  ========  ==========================================================  ======  ======  ======
 Mode   Clock     Reference register clock pin                                SS      TT      FF
 =====  ========  ==========================================================  ======  ======  ======
-func   ``clk``   ``u_ring_hub.desc_entries[105]$_DFF_P_/CLK``                364.5   283.6   237.5
-func   ``pclk``  ``access_hold[23]$_DFFE_PP_/CLK``                           88.0    64.7    52.4
-shift  ``clk``   ``g_lane[0].u_od_lane.g_color[0].cell_c[1]$_DFF_P_/CLK``    342.1   264.2   220.3
-shift  ``pclk``  ``access_hold[18]$_DFFE_PP_/CLK``                           88.2    65.3    53.1
+func   ``clk``   ``u_ring_hub.desc_entries[105]$_DFF_P_/CLK``                354.9   274.4   228.6
+func   ``pclk``  ``access_hold[23]$_DFFE_PP_/CLK``                           87.8    64.5    52.2
+shift  ``clk``   ``g_lane[0].u_od_lane.g_color[0].cell_c[1]$_DFF_P_/CLK``    342.2   264.3   220.3
+shift  ``pclk``  ``access_hold[18]$_DFFE_PP_/CLK``                           88.7    65.7    53.5
 =====  ========  ==========================================================  ======  ======  ======
 
 At SS the early and late arrival of the functional ``clk`` reference are
-337.7 and 391.3 ps. The chip level must give each neighbour its clock edge
+329.1 and 380.8 ps. The chip level must give each neighbour its clock edge
 at the block's clock pin edge plus this latency, or take the difference off
 the neighbour's budget.
 
@@ -255,15 +256,15 @@ Not every port register is clocked at the reference latency. The sign-off
 report compares the clock arrival of each port register with the mean
 arrival of all registers of its clock, which the specification limits to
 47.1 ps for ``clk`` and 500 ps for ``pclk``. Its figures for ``clk`` in the
-functional mode of run R22 are given below, with the offset of the farthest
+functional mode of run R25 are given below, with the offset of the farthest
 port register from the mean (positive when it is clocked later).
 
 ======  =========  ============================  ===========  ==============
 Corner  Mean (ps)  Farthest register             Offset (ps)  Over the limit
 ======  =========  ============================  ===========  ==============
-SS      345.4      ``fm_wr_data[31]$_DFFE_PP_``  -28.5        0 of 230
-TT      267.3      ``fm_wr_data[31]$_DFFE_PP_``  -22.1        0 of 230
-FF      223.2      ``fm_wr_data[31]$_DFFE_PP_``  -18.1        0 of 230
+SS      342.1      ``fm_wr_data[31]$_DFFE_PP_``  -25.2        0 of 230
+TT      264.1      ``fm_wr_data[31]$_DFFE_PP_``  -18.9        0 of 230
+FF      220.0      ``fm_wr_data[31]$_DFFE_PP_``  -15.0        0 of 230
 ======  =========  ============================  ===========  ==============
 
 No ``clk`` port register is beyond the limit at any corner. Run R19 gave the
@@ -335,7 +336,7 @@ reference edge and no earlier than the reference edge itself.
 
 The block's own setup, hold and clock-to-output at the pins of the two
 neighbours are given in sections 7.3 and 8.2, from the timing models of run
-R22.
+R25.
 
 6 Resets
 ========
@@ -452,31 +453,33 @@ and Registers*, section 6).
 
 The outputs are budgeted 470 / 0 ps against the functional ``clk``
 reference edge (section 5.1). The block's clock-to-output from the timing
-models of run R22 is given below at a 10 fF load, counted from the reference
+models of run R25 is given below at a 10 fF load, counted from the reference
 edge, which is the model's figure less the reference latency of section 4.2.
 The transition is from 10% to 90% of the swing.
 
 ===================================  ==================  ==================  ==================
-Figure, run R22                      SS                  TT                  FF
+Figure, run R25                      SS                  TT                  FF
 ===================================  ==================  ==================  ==================
-Reference latency from ``clk``       364.5 ps            283.6 ps            237.5 ps
-Clock to output, ``sd_``             111.2 to 185.1 ps   78.5 to 127.8 ps    58.3 to 95.3 ps
+Reference latency from ``clk``       354.9 ps            274.4 ps            228.6 ps
+Clock to output, ``sd_``             111.3 to 185.1 ps   78.4 to 127.7 ps    58.2 to 95.2 ps
 Output transition, ``sd_``           45.9 to 62.5 ps     32.5 to 40.6 ps     24.9 to 29.2 ps
 ===================================  ==================  ==================  ==================
 
 The figures carry no OCV derate and no clock uncertainty. The model gives
 the late arrival only, so a hold check on the model must take off the
-difference to the early arrival. In run R22, without derates, the early
-arrival of an ``sd_`` output was up to 22.7 ps earlier than its late arrival
-on the same transition at SS and 13.8 ps at FF (section 11.3). The ``sd_``
+difference to the early arrival. In run R25, without derates, the early
+arrival of an ``sd_`` output is up to 21.8 ps earlier than its late arrival
+on the same transition at SS and 12.9 ps at FF (section 11.3). The ``sd_``
 registers are port registers of ``clk``, and their clock arrival against the
 reference is given in section 4.2.
 
 Against release 1.0 the clock-to-output arcs of the ``sd_`` pins in the
-functional models are 10.9 to 11.1 ps later at SS, 10.4 to 10.6 ps at TT and
-10.0 to 10.1 ps at FF, because the clock reaches the ``sd_`` registers later
-(section 4.1). The reference latency moved by nearly as much, so counted from
-the reference edge the arcs are 0.3 to 0.6 ps later than in release 1.0.
+functional models are 1.3 to 1.7 ps later at SS, 1.1 to 1.4 ps at TT and 1.0
+to 1.2 ps at FF (at 10 fF), because the clock reaches the ``sd_`` registers
+later (section 4.1). The reference latency moved by 0.8 to 0.9 ps, so counted
+from the reference edge the arcs are 0.2 to 0.8 ps later than in release 1.0.
+The models of release 1.0 for this comparison were written again from its
+database with the current flow (section 8.5).
 
 7.4 Reset
 ---------
@@ -500,14 +503,12 @@ maximum / minimum in ps, counted from the rising edge at the reference
 register that the table names for its mode. The pins are placed in bit
 order, ``sd_data[0]`` to ``sd_data[63]`` first, then ``sd_valid``,
 ``sd_latch`` and ``sd_pol``, at x 220.764 to 233.436 um. The table is
-generated by ``scripts/pin_order.tcl`` from the R19 database, and its
-heading names the reference registers of section 4.2 with their latencies in
-run R19. These are up to 10.5 ps below those of run R22 (functional ``clk``
-at SS), so the latencies of section 4.2 must be used. The pins, their order,
-positions and budgets are the same in the R22 views. The timing model to use
-is ``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for the functional mode
-and ``tcon_pixel_shift_*.lib`` for test, with the latencies of the reference
-files.
+generated by ``scripts/pin_order.tcl`` from the views of run R25, and its
+heading names the reference registers and latencies of section 4.2. The
+pins, their order, positions and budgets are those of release 1.0 (run
+R19). The timing model to use is ``tcon_pixel_func_SS.lib``, ``_TT`` or
+``_FF`` for the functional mode and ``tcon_pixel_shift_*.lib`` for test,
+with the latencies of the reference files.
 
 .. include:: pin_order_source_driver.rst
 
@@ -547,7 +548,7 @@ section 5.
 
 Both directions are budgeted 420 / 0 ps against the functional ``clk``
 reference edge (section 5.1). The block's own requirements and
-clock-to-output from the timing models of run R22 are given below, counted
+clock-to-output from the timing models of run R25 are given below, counted
 from the reference edge, which is the model's figure less the reference
 latency of section 4.2. Setup is the time before the capturing reference
 edge by which an input must be stable. Hold is the time after that edge until
@@ -555,15 +556,15 @@ which it must stay, so a negative hold closes the window before the edge.
 Clock-to-output and transition (10% to 90%) are at a 10 fF load.
 
 =====================================================  ==================  ==================  ==================
-Figure, run R22                                        SS                  TT                  FF
+Figure, run R25                                        SS                  TT                  FF
 =====================================================  ==================  ==================  ==================
-Reference latency from ``clk``                         364.5 ps            283.6 ps            237.5 ps
-Setup, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``  311.5 ps            214.5 ps            163.8 ps
-Hold, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``   -147.5 ps           -104.7 ps           -80.2 ps
-Setup, ``fm_wr_ready``                                 414.4 ps            288.9 ps            222.4 ps
-Hold, ``fm_wr_ready``                                  -143.8 ps           -102.2 ps           -78.0 ps
-Clock to output, ``fm_rd_ready``, ``fm_rd_restart``    131.3 to 156.8 ps   85.9 to 103.0 ps    58.7 to 71.4 ps
-Clock to output, ``fm_wr_`` outputs                    102.2 to 194.6 ps   67.5 to 125.7 ps    46.8 to 87.0 ps
+Reference latency from ``clk``                         354.9 ps            274.4 ps            228.6 ps
+Setup, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``  301.8 ps            205.2 ps            154.8 ps
+Hold, ``fm_rd_data``, ``fm_rd_sof``, ``fm_rd_valid``   -137.9 ps           -95.4 ps            -71.3 ps
+Setup, ``fm_wr_ready``                                 404.7 ps            279.6 ps            213.4 ps
+Hold, ``fm_wr_ready``                                  -134.1 ps           -93.0 ps            -69.0 ps
+Clock to output, ``fm_rd_ready``, ``fm_rd_restart``    140.9 to 166.5 ps   95.1 to 112.2 ps    67.6 to 80.4 ps
+Clock to output, ``fm_wr_`` outputs                    111.9 to 204.3 ps   76.7 to 134.9 ps    55.7 to 96.0 ps
 Output transition, all outputs                         45.9 to 63.6 ps     32.5 to 41.2 ps     24.9 to 29.7 ps
 Input capacitance, ``fm_rd_`` inputs                   0.96 to 1.57 fF     0.98 to 1.60 fF     1.03 to 1.64 fF
 Input capacitance, ``fm_wr_ready``                     0.72 fF             0.75 fF             0.79 fF
@@ -572,16 +573,17 @@ Input capacitance, ``fm_wr_ready``                     0.72 fF             0.75 
 The figures carry no OCV derate and no clock uncertainty. Setup and hold are
 the worst over the pins and both edges, and clock-to-output spans them. The
 model gives the late arrival of the outputs only, so a hold check on the
-model must take off the difference to the early arrival. In run R22, without
-derates, the early arrival of an ``fm_`` output was up to 23.9 ps earlier
+model must take off the difference to the early arrival. In run R25, without
+derates, the early arrival of an ``fm_`` output is up to 23.9 ps earlier
 than its late arrival on the same transition at SS and 13.2 ps at FF
 (section 11.3).
 
 The figures above include the clock arrival of every port register, which
 section 4.2 compares with the mean of the registers. Counted from the
-reference edge they differ from those of run R19 by 9.3 to 10.1 ps, setup
+reference edge they differ from those of run R19 by 0.2 to 0.5 ps, setup
 later and hold and clock-to-output earlier, because the reference latency
-moved and the clock at the frame-memory registers did not (section 8.5).
+moved by 0.8 to 0.9 ps and the clock at the frame-memory registers by less
+(section 8.5).
 
 8.3 Reset and restart
 ---------------------
@@ -617,14 +619,12 @@ order, the read group first, ``fm_rd_data[0]`` to ``fm_rd_data[31]``,
 217.500 and 217.692 um). The ``rst_n`` row gives 0 / 0 ps from the ``clk``
 pin, and the reset is bounded from its pin to the first synchronizer stages
 as section 5.1 gives. ``clk`` has no budget. The table is generated by
-``scripts/pin_order.tcl`` from the R19 database, and its heading names the
-reference registers of section 4.2 with their latencies in run R19. These
-are up to 10.5 ps below those of run R22 (functional ``clk`` at SS), so the
-latencies of section 4.2 must be used. The pins, their order, positions and
-budgets are the same in the R22 views (section 8.5). The timing model to use is
-``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for the functional mode and
-``tcon_pixel_shift_*.lib`` for test, with the latencies of the reference
-files.
+``scripts/pin_order.tcl`` from the views of run R25, and its heading names
+the reference registers and latencies of section 4.2. The pins, their order,
+positions and budgets are those of release 1.0 (section 8.5). The timing
+model to use is ``tcon_pixel_func_SS.lib``, ``_TT`` or ``_FF`` for the
+functional mode and ``tcon_pixel_shift_*.lib`` for test, with the latencies
+of the reference files.
 
 .. include:: pin_order_frame_memory.rst
 
@@ -634,48 +634,48 @@ files.
 Nothing changed at the frame-memory edge in release 1.1. The pins, their
 function, the handshakes, the word layout and the reset behaviour are those
 of release 1.0, and the ``fm_`` arcs of the timing models differ by at most
-0.61 ps. The functional ``clk`` reference latency is about 10 ps later,
-however (section 4.2), so the budgets are counted from a later edge. The
-comparison of run R22 with run R20 is given below.
+0.67 ps. The functional ``clk`` reference latency is 0.9 ps later at SS
+(section 4.2), so the budgets are counted from a slightly later edge. The
+comparison of run R25 with release 1.0 is given below.
 
 =====================================  ==============================================================
-Item                                   Run R22 against run R20
+Item                                   Run R25 against release 1.0
 =====================================  ==============================================================
 Pins                                   every one of the 325 signal pins at the same place, on the
-                                       same layer and with the same budget, in the DEF of the final
-                                       database and in ``pin_order.csv``
+                                       same layer and with the same budget, in the final database
+                                       and in ``pin_order.csv``
 ``fm_`` arcs in the timing models      the 284 tables (clock-to-output, transition, setup and hold)
-                                       of the 71 ``fm_`` pins in each functional model at SS, TT
-                                       and FF, with the largest difference 0.61 ps at SS, 0.51 ps
-                                       at TT and 0.44 ps at FF (setup of ``fm_wr_ready``)
+                                       of the 71 ``fm_`` pins in each functional and shift model at
+                                       SS, TT and FF, with the largest difference 0.67 ps at SS,
+                                       0.55 ps at TT and 0.47 ps at FF (setup of ``fm_wr_ready``)
 ``fm_`` pin capacitance                unchanged in every model
 Registers behind the ``fm_`` outputs   the 36 port registers, one for each output, none of them
                                        among the 23 registers that the ECO added or changed
-Cells on the ``fm_`` paths             no cell of the ECO in the fan-in of an ``fm_`` output or in
-                                       the fan-out of an ``fm_`` input up to its registers
+Cells on the ``fm_`` paths             the same 418 cells and 82 registers as in release 1.0, and no
+                                       cell of the ECO or of its repair among them
 =====================================  ==============================================================
 
 The arcs differ only through the clock. The clock tree that reaches the
 frame-memory registers also drives the ECO's registers, and the
-clock-to-output arcs of the ``fm_`` outputs are 0.43 to 0.55 ps later at SS.
-The functional ``clk`` reference latency moved by 9.7 to 10.5 ps (section
-4.2), so the figures of section 8.2, counted from the reference edge, are
-9.3 to 10.1 ps away from those of run R19. The shift models of run R20
-lacked most ``fm_`` arcs (section 11.3), so they were compared with shift
-models written from the R20 database with the current flow. That comparison
-was made on the first trial database of run R22, not on the final one, and
-its largest differences over both modes were 0.46 ps at SS, 0.37 ps at TT
-and 0.31 ps at FF.
+clock-to-output arcs of the ``fm_`` outputs are 0.51 to 0.61 ps later at SS
+(at 10 fF). The functional ``clk`` reference latency moved by 0.8 to 0.9 ps
+(section 4.2), so the figures of section 8.2, counted from the reference
+edge, are 0.2 to 0.5 ps away from those of run R19. The models of release
+1.0 were written again from its database, as rebuilt in run R24, with the
+current flow, because the shift models of run R20 lacked most ``fm_`` arcs
+(section 11.3). The functional models so written give the reference
+latencies of run R19.
 
-The registers and cells were found by a trace in the netlist of the first
-trial database of run R22, not of the final one, from each ``fm_`` output
-back along wires and cell arcs to the first register, and from each ``fm_``
-input forward to the register and macro pins. They were compared with the
-registers and cells in the ECO's record (``build/eco/pol_inv/patch/patch.json``)
-and with its six removed gates, which the same trace finds on no ``fm_``
-path of the R20 netlist either. The final database holds the same ECO
-registers and gates, but the six buffers that its repair step added after
-the ECO's route have not been traced.
+The registers and cells were found by a trace in the final database of run
+R25 and in the release 1.0 database, from each ``fm_`` output back along
+wires and through every cell to the first register, and from each ``fm_``
+input forward to the register and macro pins. The cells of the ECO are
+those that the release 1.1 database holds and the release 1.0 database does
+not, apart from fill and decap: the 207 cells of the ECO's record
+(``build/eco/pol_inv/patch/patch.json``) and the six buffers that its repair
+step added after the ECO's route. The six gates that the ECO removed lie on
+no ``fm_`` path of the release 1.0 database, and no other cell was moved or
+resized.
 
 9 Scan and test
 ===============
@@ -688,10 +688,10 @@ Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds every
 ``pclk`` register and chains 1 to 15 the ``clk`` registers in slices along
 the strip, so no chain needs a lockup latch. The ECO stitched each of its
 registers into the chain of the register beside it, just ahead of that
-register. The lengths of runs R19 and R22 are given below.
+register. The lengths of runs R19 and R25 are given below.
 
 =================================  ========  ==============  ==============
-Chains                             Clock     Registers, R19  Registers, R22
+Chains                             Clock     Registers, R19  Registers, R25
 =================================  ========  ==============  ==============
 0                                  ``pclk``  171             173
 1, 2, 4, 6, 7, 9, 11 and 14        ``clk``   356             356
@@ -712,7 +712,7 @@ each link runs from ``QN`` to the next register's ``SI``. A bit applied at
 ``scan_in[i]`` therefore appears at ``scan_out[i]`` after as many edges as
 the chain has registers, inverted if that number is odd. Patterns must be
 generated from the netlist of the final database, which holds this
-inversion. Chain 15 has 358 registers in run R22, so the bit no longer
+inversion. Chain 15 has 358 registers in run R25, so the bit no longer
 appears inverted at ``scan_out[15]`` as it did in run R19.
 
 9.2 Shift
@@ -743,7 +743,7 @@ M9     across the strip        1.6         4.8         core height
 =====  ======================  ==========  ==========  ===============
 
 The abstract has 18 M8 straps of ``VDD`` and 19 of ``VSS``, and 74 M9 straps
-of each rail, in runs R19 and R22 alike. The first ``VSS`` straps begin 2.36
+of each rail, in runs R19 and R25 alike. The first ``VSS`` straps begin 2.36
 um and the first ``VDD`` straps 4.76 um from the lower and left die edges,
 and the abstract gives the position of every strap.
 
@@ -765,7 +765,7 @@ mV) on ``VDD``, at the ring bank
 ``u_ring_hub.g_group[3].u_group.g_bank[2].u_bank.u_macro`` (x 283.436, y
 23.328 um), and 1.83% (12.8 mV) on ``VSS``, at the table macro
 ``g_lane[1].u_od_lane.g_color[2].u_table.u_macro`` (x 56.074, y 22.944 um),
-so both rails are within the limit. Run R22 reads the same at the same
+so both rails are within the limit. Run R25 reads the same at the same
 macros. If the chip's bumps stand farther apart, or feed fewer straps, the
 drop rises and these figures no longer hold.
 
@@ -773,9 +773,9 @@ drop rises and these figures no longer hold.
 -----------------------
 
 The power at full rate is given below by part, for the final database of
-run R22 at TT with its extracted parasitics. The activity is that of the
+run R25 at TT with its extracted parasitics. The activity is that of the
 testbench's workload test (seed 1) on the final netlist at the signed-off
-clock periods, as stored by ``signoff`` for R22. The test loads the three
+clock periods, as stored by ``signoff`` for R25. The test loads the three
 tables over APB and then sends three frames of six 1,080-pixel lines with
 overdrive on, without gaps and at the shortest line period of 407 cycles,
 61,995 ``clk`` cycles in all. The macros are counted at the specification's
@@ -796,7 +796,7 @@ The logic is every other standard cell, the registers and their clock pins
 included, with 3.60 mW internal, 0.67 mW switching and 0.05 mW leakage
 power. At 0.7 V the total draws about 93 mA a rail. The figures were given
 by ``scripts/power_parts.tcl``, run in the checkout on the build folder of
-run R22:
+run R25:
 
 ::
 
@@ -809,7 +809,7 @@ The same command on the R20 database with its own sign-off folder gives
 3.77 mW for the clock network, 4.32 mW for the logic and 65.09 mW in all,
 so the ECO adds 0.02 mW. The analysis also gives the SRAM views 65.74 mW of
 their own, which is left out (section 10.4). The power figure of
-``signoff`` for R22, 130.9 mW, counts both this and the fixed estimates, and
+``signoff`` for R25, 130.9 mW, counts both this and the fixed estimates, and
 its drop analysis was made at that power.
 
 10.4 Estimates
@@ -826,22 +826,23 @@ be used. The following figures are estimates for that reason.
   the block and the hold at the SRAM inputs.
 
 No data path from a port reaches an SRAM without a register between them in
-the final R22 database. The data inputs are every input but ``clk``, ``pclk``,
-``rst_n``, ``presetn`` and the ``scan_`` pins, 149 in all. In the functional
-mode at SS and at FF no timing path, constrained or not, runs from them to
-any of the 1,458 input pins of the 22 SRAMs. Their fan-out cones, traced
-along wires and cell arcs up to the registers with case analysis ignored,
-reach no SRAM pin either. The check gave the same result on the R20
-database. It is made by ``scripts/port_paths.tcl``, which also gives the
-arrivals of section 11.3, and which fails if it finds such a path or has
-nothing to check:
+the final database of run R25. The data inputs are every input but ``clk``,
+``pclk``, ``rst_n``, ``presetn`` and the ``scan_`` pins, 149 in all. In the
+functional mode at SS and at FF no timing path, constrained or not, runs
+from them to any of the 1,458 input pins of the 22 SRAMs. Their fan-out
+cones, traced along wires and cell arcs up to the registers with case
+analysis ignored, reach no SRAM pin either. The check gave the same result
+on the R20 database and on the release 1.0 database as rebuilt in run R24.
+It is made by ``scripts/port_paths.tcl``, which also gives the arrivals of
+section 11.3, and which fails if it finds such a path or has nothing to
+check:
 
 ::
 
     PORT_DB=build/eco/pol_inv/6_final.odb PORT_SPEF=build/eco/pol_inv/6_final.spef \
     PORT_CORNER=SS openroad -exit -no_init -threads 1 scripts/port_paths.tcl
 
-The timing models of run R22 hold no arc from an input straight to an
+The timing models of run R25 hold no arc from an input straight to an
 output, and every output has a clock-to-output arc in them, apart from
 ``apb_prdata[28]`` to ``[31]``, which are tied low. The port figures of
 sections 7.3 and 8.2 therefore do not rest on the SRAM views.
@@ -918,14 +919,14 @@ check that ends without a verdict fails.
 
 The clock-to-output of a model may differ by the delay of the port net,
 because the model lumps the external load into its driver. Every check but
-the pin tables check passed on the views of run R22. The functional models
+the pin tables check passed on the views of run R25. The functional models
 hold 896 arcs and the shift models 960, with arcs on all 32 scan ports,
 setup and hold within 0.002 ps and clock-to-output within 1.31 ps. The
 netlist check compared the worst 732 endpoints of the functional mode and
-716 of the shift mode over the three corners. The pin tables check failed
-because the headings of the committed tables give the reference latencies
-of run R19, 0.3 to 10.5 ps below those of run R22. The rows of both tables
-agree with the ``pin_order.csv`` of run R22.
+715 of the shift mode over the three corners. The pin tables check failed
+only on the headings, because the committed tables then gave the reference
+latencies of run R24's views, 0.2 to 0.3 ps away from those of run R25. The
+tables now committed are those of the R25 views.
 
 11.3 Weaknesses
 ---------------
@@ -934,7 +935,7 @@ The views have the weaknesses below.
 
 * The clock-to-output of a model is the late arrival only, so a neighbour's
   hold check on the model is optimistic by the difference to the early
-  arrival. The largest difference of each interface in run R22 is given
+  arrival. The largest difference of each interface in run R25 is given
   in the table below.
 * The kit's clock gate passes its rising clock edge only through a timing
   arc without a condition, which OpenSTA disables once the test enable is
@@ -943,9 +944,9 @@ The views have the weaknesses below.
   libraries with that condition removed and times them. The model sessions
   mark the test enable of these gates as don't-care, so every shift model
   has setup and hold arcs on all 16 ``scan_in`` ports and a clock-to-output
-  arc on all 16 ``scan_out`` ports (run R21). Their values equal those
-  written with the sign-off view of the library, and only the fall
-  insertion of the clock tree path is up to 0.25 ps later.
+  arc on all 16 ``scan_out`` ports (runs R21 and R25). In run R21 their
+  values equalled those written with the sign-off view of the library, and
+  only the fall insertion of the clock tree path was up to 0.25 ps later.
 * The netlist view has no taps, fill or decap, so LVS at the chip level needs
   the GDS or the netlist with supply pins.
 * The SRAM cells of the GDS are empty, since the kit has no layout for them,
@@ -959,23 +960,22 @@ check reads the model's rise or fall table. The second compares the earliest
 arrival of either transition with the latest.
 
 ==================  ==================  ==================
-Outputs, run R22    SS (ps)             FF (ps)
+Outputs, run R25    SS (ps)             FF (ps)
 ==================  ==================  ==================
-``sd_``             22.7 / 31.8         13.8 / 13.8
+``sd_``             21.8 / 30.8         12.9 / 12.9
 ``fm_``             23.9 / 30.5         13.2 / 13.5
 ``dsi_ready``       22.2 / 30.3         12.9 / 14.0
-``apb_``            20.3 / 20.3         10.0 / 10.3
+``apb_``            20.7 / 20.7         10.2 / 10.4
 ``scan_out``        29.3 / 31.1         17.6 / 25.2
-All outputs         29.3 / 31.8         17.6 / 25.2
+All outputs         29.3 / 31.1         17.6 / 25.2
 ==================  ==================  ==================
 
 On the R20 database the figures are the same within 0.1 ps, apart from the
-``sd_`` outputs with 21.8 / 30.8 ps at SS and 12.9 / 12.9 ps at FF, the
-``apb_`` outputs with 17.6 / 20.4 ps at SS and 9.1 / 9.2 ps at FF, and all
-outputs at SS with 29.3 / 31.1 ps. The
-figures are given by ``scripts/port_paths.tcl`` in the functional mode at
-each corner, with the command of section 10.4 and ``PORT_CORNER=FF`` for the
-fast corner. ``PORT_TIMING=sdc`` keeps the driver and the derates of the
+``apb_`` outputs with 17.6 / 20.4 ps at SS and 9.1 / 9.2 ps at FF, and the
+release 1.0 database as rebuilt in run R24 gives the same. The figures are
+given by ``scripts/port_paths.tcl`` in the functional mode at each corner,
+with the command of section 10.4 and ``PORT_CORNER=FF`` for the fast
+corner. ``PORT_TIMING=sdc`` keeps the driver and the derates of the
 constraints instead.
 
 11.4 Acceptance
@@ -984,5 +984,7 @@ constraints instead.
 Exit criterion 3 is met only when the source-driver and frame-memory owners
 accept the views. The views of run R19, whose database passes sign-off,
 replaced those of run R17 for release 1.0. The views of release 1.1 must be
-written from a database that passes sign-off, which run R22 does not yet
-(section 1). The criterion stays open until both teams have accepted them.
+written from a database that passes sign-off. Those of run R25 are written
+from a database on which every sign-off check passes, and the release run
+R26 is to confirm it (section 1). The criterion stays open until both teams
+have accepted them.
