@@ -48,16 +48,15 @@ routed the whole block again, with no violations left. The worst setup slack
 is 43.9 ps (functional mode, SS) and the worst hold slack 1.8 ps (shift
 mode, FF). Run R24 built it again with the same figures.
 
-Release 1.1 is not signed off yet. Run R25 built the ECO on the release 1.0
+Release 1.1 passes sign-off. Run R25 built the ECO on the release 1.0
 database of run R24, and on its database every check of the ``signoff``
-command and every own check passes. The worst setup slack is 33.7 ps
-(functional mode, SS) and the worst hold slack 2.3 ps (shift mode, FF), and
-routing and DRC find no violation. The verdict of that run was SIGNOFF FAIL
-only because three pending rows left by run R24 had nothing failing under
-them, and those rows have been removed. Runs R22 and R24, the earlier
-builds of the ECO, left corner spacings open, and run R22 also missed hold
-at FF. The release run R26, a ``make signoff`` from a clean checkout, is
-being made, and its result is not given here.
+command and every own check passed. Run R26, a ``make signoff`` from a clean
+checkout of commit ``a6b251f`` into an empty build folder, rebuilt release
+1.0 and the ECO and gave SIGNOFF PASS for both, with R25's figures for 1.1.
+The worst setup slack is 33.7 ps (functional mode, SS) and the worst hold
+slack 2.3 ps (shift mode, FF), and routing and DRC find no violation. Runs
+R22 and R24, the earlier builds of the ECO, left corner spacings open, and
+run R22 also missed hold at FF.
 
 Every measured figure below names its run. The figures of release 1.1 were
 measured on the database of run R25 and on the views written from it, and
@@ -984,7 +983,6 @@ constraints instead.
 Exit criterion 3 is met only when the source-driver and frame-memory owners
 accept the views. The views of run R19, whose database passes sign-off,
 replaced those of run R17 for release 1.0. The views of release 1.1 must be
-written from a database that passes sign-off. Those of run R25 are written
-from a database on which every sign-off check passes, and the release run
-R26 is to confirm it (section 1). The criterion stays open until both teams
-have accepted them.
+written from a database that passes sign-off. Those of runs R25 and R26
+are written from such a database (section 1), and every views check passed
+in run R26. The criterion stays open until both teams have accepted them.

@@ -858,7 +858,7 @@ gave SIGNOFF PASS with the same figures. Figures that rest on the SRAM
 views are estimates, since those views are typical only.
 
 =======================================  ==================  ======================  ======================  ======================
-Target                                   Limit               R22                     R24                     R25
+Target                                   Limit               R22                     R24                     R25 and R26
 =======================================  ==================  ======================  ======================  ======================
 Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack          +35.7 ps slack          +33.7 ps slack
 Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)     +0.8 ps (shift, FF)     +2.3 ps (shift, FF)
@@ -1001,12 +1001,15 @@ scratch folders. Run R24, a ``make signoff`` whose clone was moved forward
 while it ran, built release 1.0 again (SIGNOFF PASS, R20's figures) and
 the ECO on it, and left 13 corner spacings. Run R25 built the ECO with the
 closure loop on R24's database of release 1.0, from the route on, and
-every check of the sign-off command and every own check passed on it. The
-figures below are the sign-off command's and the project's own checks' on
-their databases.
+every check of the sign-off command and every own check passed on it. Run
+R26, the release run of 1.1, is a ``make signoff`` from a clean checkout of
+one commit into an empty build folder. It gave SIGNOFF PASS for both
+releases with exactly R25's figures for 1.1, so the last column stands for
+both runs. The figures below are the sign-off command's and the project's
+own checks' on their databases.
 
 =======================================  ==================  ======================  ======================  ======================
-Target                                   Limit               R22                     R24                     R25
+Target                                   Limit               R22                     R24                     R25 and R26
 =======================================  ==================  ======================  ======================  ======================
 Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack          +35.7 ps slack          +33.7 ps slack
 Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)     +0.8 ps (shift, FF)     +2.3 ps (shift, FF)

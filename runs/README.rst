@@ -43,6 +43,7 @@ R22     2026-12-26  ECO patch   sign-off      +26.0     0           -4.2       \
 R23     2026-12-26  ECO patch   route         \-        \-          \-         \-        \-     \-
 R24     2026-12-26  ECO patch   sign-off      +35.7     0           +0.8       \-        7      28,341
 R25     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \-        0      28,339
+R26     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \-        0      28,339
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -85,7 +86,9 @@ while it ran (its record lists each step); release 1.0 came out with R20's
 figures, and the row gives the sign-off command's figures of release 1.1.
 R25 is the ECO at commit ``f098456`` on R24's database of release 1.0,
 from the route on; its figures are the sign-off command's and its cell
-count the SLVT script's.
+count the SLVT script's. R26 is the release run of 1.1, a ``make signoff``
+from a clean clone of ``a6b251f`` into an empty build folder; release 1.0
+came out with R20's figures, and the row gives release 1.1's, equal to R25's.
 
 2 Records
 =========
@@ -120,6 +123,7 @@ R22     ``R22_eco_trials.rst``                       release 1.1 not signed off:
 R23     ``R23_eco_spacing_trials.rst``               clock keep-clear placement, spacing rounds
 R24     ``R24_release_run_1_1.rst``                  release 1.1 OPEN: 13 corner spacings, record
 R25     ``R25_eco_closure_trial.rst``                closure loop: every ECO check passes
+R26     ``R26_release_run_1_1.rst``                  release 1.1: SIGNOFF PASS from an empty folder
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

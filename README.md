@@ -8,15 +8,15 @@
 
 Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
 
-Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). It is **not yet signed off**, since its release run has not been made. Run R25 (`runs/R25_eco_closure_trial.rst`) built the ECO at commit `f098456` on the release 1.0 database of run R24 (R20's figures) and passed every check of the sign-off command for `tcon_pixel-pol_inv` and every own check. Its verdict was SIGNOFF FAIL only because the three rows that R24 had left in `signoff/pending` no longer had anything failing under them. Those rows are removed and R25's figures are recorded in `runs/signoff.csv`. The release run of 1.1, a `make signoff` from a clean checkout into an empty build folder, is still to be made. R24 (`runs/R24_release_run_1_1.rst`) was not a run of one commit and left 13 corner spacings on M3.
+Release 1.1, commit `a6b251f`, adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17) and **passes sign-off**. Run R26, a `make signoff` from a clean checkout of that commit into an empty build folder, rebuilt release 1.0 (SIGNOFF PASS, R20's figures), built the ECO on it and gave SIGNOFF PASS for `tcon_pixel-pol_inv` (29 checks passed, `lock` not applicable in a checkout without the locked files). Every own check passed on both databases, and every views check passed (`runs/R26_release_run_1_1.rst`). Its figures equal those of run R25, which first built this ECO and recorded them.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run that gave it. R25 is the ECO of 1.1 on R24's database of 1.0, which has R20's figures. Run records are in `runs/`.
+The table gives each target of the specification against the measured figure and the run that gave it. R26 is the release run of 1.1, which rebuilt release 1.0 with R20's figures. Run records are in `runs/`.
 
-| Target | Specification | R20, release 1.0 (`5a44998`) | R25, release 1.1 ECO (`f098456`) |
+| Target | Specification | R20, release 1.0 (`5a44998`) | R26, release 1.1 (`a6b251f`) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | FAIL only on R24's three pending rows, under which nothing failed; 26 passed, and routing, drc and record passed every item of their own |
+| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | PASS (29 passed, `lock` N/A in a checkout without the locked files) |
 | Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
 | Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +33.7 ps |
 | Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | +2.3 ps (shift, FF); +3.7 ps (func, FF) |
@@ -27,7 +27,7 @@ The table gives each target of the specification against the measured figure and
 | Starting utilization | 54% | 54.00% | the same (frozen) |
 | SLVT share | <= 32% of cells | 8.0% | 8.2% |
 | Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | 1.83% on the worse rail (VSS) |
-| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R22's database, integration notes; not measured again on R25's) |
+| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R25's database, integration notes 10.3; R26's database is the same) |
 | Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | passes |
 | Clock slew at registers, TT | <= 60 ps | 41.6 ps | 42.7 ps |
 | Port-register skew | <= 47.1 ps | 24.8 ps at SS, 0 of 230 over | 40.9 ps, the sign-off command's `port_skew` figure (40.4 ps for R20) |
@@ -40,22 +40,17 @@ The power by part is the specification's fixed estimates for the 22 macros (57 m
 
 The ECO's own figures are given below, from the sign-off command's `goals` figures and the flow's logs.
 
-| ECO figure | R25 |
+| ECO figure | R26 |
 |---|---|
 | Registers changed, added, removed | 2, 21, 0 (functional patch of the two synthesized netlists) |
 | Cells added, removed, moved | 213 added (207 of the patch, 6 of the repair), 6 removed, 0 moved |
 | Nets routed again | 624 with a changed wire (the routes named 645: 333 whose pins changed, 182 kept nets over new cells, 7 in a violation, the nets of the spacing rounds, 21 of the repair's route, with overlaps) |
 | Clock nets routed again | leaves that the new registers joined, and one `pclk` net that a spacing round took up |
-| Run time | 52 min from the ECO's route to its GDS in R25 (synthesis, patch and placement, about 5 min in R24, were kept from R24), against 1 h 20 min to GDS for the whole flow in R20 |
+| Run time | 55 min from the ECO's synthesis to its GDS, against 1 h 47 min to GDS for the whole flow of release 1.0 in the same run; the ECO shared the machine with release 1.0's sign-off |
 
 ## Status
 
-Closed for release 1.0: every target of the specification in runs R19 and R20.
-
-Release 1.1: the specification, interface, model, bench and RTL patch, the ECO flow and its sign-off configuration `tcon_pixel-pol_inv` are in place. In run R25 every check of the sign-off command and every own check passes on the ECO's database, and `signoff/pending` is empty. Open:
-
-- The release run of 1.1, a `make signoff` from a clean checkout of one commit into an empty build folder. R24 was not such a run.
-- The views of release 1.1 were written from R25's database. Every views check passed except the comparison of the committed pin tables, which differed only in their headings: the `clk` reference edge of the func budgets is 354.9 ps at SS (355.2 in R24, 354.0 in release 1.0). The committed tables are now those of R25's views. Pins, order, places and budgets are those of release 1.0.
+Closed for release 1.0 (runs R19 and R20) and for release 1.1 (runs R25 and R26): every target of the specification, and `signoff/pending` is empty. The views of release 1.1 are written from the ECO's database, and the committed pin tables are those of its views. Pins, order, places and budgets are those of release 1.0, and the headings differ only in the `clk` reference edge of the func budgets (354.9 ps at SS against 354.0 in release 1.0).
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
