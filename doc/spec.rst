@@ -857,27 +857,29 @@ emptied pending list, from a clean checkout into an empty build folder)
 gave SIGNOFF PASS with the same figures. Figures that rest on the SRAM
 views are estimates, since those views are typical only.
 
-=======================================  ==================  ======================  ======================  ======================
-Target                                   Limit               R22                     R24                     R25 and R26
-=======================================  ==================  ======================  ======================  ======================
-Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack          +35.7 ps slack          +33.7 ps slack
-Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)     +0.8 ps (shift, FF)     +2.3 ps (shift, FF)
-Routing                                  clean               103 corner spacings     13 corner spacings      clean
-                                                             on M2 and M3            on M3
-DRC                                      clean               68 on M2 and M3         7 on M3 (74 windows)    clean
-LVS, equivalence, frozen placement       pass                pass                    pass                    pass
-Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      5 edges, SS and FF      5 edges, SS and FF
-Cells, synthesized and placed            \-                  25,307 and 28,339       25,307 and 28,341       25,307 and 28,339
-Cells added, removed, moved              \-                  213, 6, 0               215, 6, 0               213, 6, 0
-Nets with a changed wire                 \-                  534                     678                     624
-SLVT share                               32% or less         8.2%                    8.2%                    8.2%
-Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)
-``clk`` register skew at SS              94 ps               69.2 ps                 59.5 ps                 58.7 ps
-``clk`` insertion at SS                  470 ps              410.3 ps                400.3 ps                399.8 ps
-Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 ps)  41.1 ps                 40.9 ps
-Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps                 42.7 ps
-Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps                 51.7 ps
-=======================================  ==================  ======================  ======================  ======================
+=======================================  ==================  ======================  ======================
+Target                                   Limit               R17                     R19
+=======================================  ==================  ======================  ======================
+Layout equivalent to the RTL             yes                 yes                     yes
+Setup, ``clk`` at SS, func               941 ps              +2.6 ps slack           +43.9 ps slack
+Hold, func and shift, SS, TT and FF      0 ps slack          -0.526 ps, 1 endpoint   +1.8 ps slack
+Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      5 edges, SS and FF
+``line_in_cycles``                       540 or fewer        540                     540
+``line_out_cycles``                      405                 405                     405
+Cells after scan insertion               about 50,000        24,934 synthesized      24,934 synthesized
+Utilization at the first floorplan       54%                 54.00%                  54.00%
+Core aspect ratio                        about 4:1           3.97                    3.97
+SLVT share                               32% or less         7.7%                    8.0%
+Static IR drop, VDD                      21 mV (3%)          10.9 mV (1.56%)         10.9 mV (1.56%)
+Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)
+Power at full rate                       about 97 mW         131.1 mW                130.9 mW
+Slew over 0.32 ns                        none                33 pins                 none (worst 0.287 ns)
+``clk`` register skew at SS              94 ps               88.2 ps                 57.9 ps
+``clk`` insertion at SS                  470 ps              445.7 ps                398.3 ps
+Port-register skew at SS                 47.1 ps             24.3 ps                 24.8 ps
+Clock slew at register pins, TT          60 ps               104.2 ps, 3 pins        41.6 ps
+Clock tree slew, SS, TT and FF           60 ps               109.5 ps, 26 pins       50.8 ps
+=======================================  ==================  ======================  ======================
 
 Each bank's scan-read latency on the routed netlist of run R19, with SDF
 delays from its extracted parasitics, is given below. Every bank returned
@@ -1029,150 +1031,3 @@ Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 
 Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps                 42.7 ps
 Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps                 51.7 ps
 =======================================  ==================  ======================  ======================  ======================
-
-Each bank's scan-read latency on the routed netlist of run R19, with SDF
-delays from its extracted parasitics, is given below. Every bank returned
-its 12 reads with correct data.
-
-========  ============  ============
-Bank      SS            FF
-========  ============  ============
-0 to 15   5 edges each  5 edges each
-========  ============  ============
-
-16 RTL freeze
-=============
-
-The RTL is frozen at commit ``ba5fe92``. The whole sign-off run on the first
-routed database and the runs after it called for no change of the RTL: the
-misses they found lie in the flow and its constraints. From the freeze on, a
-change of the RTL needs a reason from a report, a review or a failing test,
-named in its commit.
-
-17 Release 1.1
-==============
-
-17.1 Change
------------
-
-Release 1.1 adds ``POL_INV`` (``CTRL[2]``) and changes nothing else. The
-field follows ``INV_MODE`` through every stage that carries the frame
-settings, as listed below. Every other field keeps its bits and every
-register of release 1.0 keeps its name.
-
-=========================  ===========================================  ===========================
-Stage                      Register                                     Taken
-=========================  ===========================================  ===========================
-APB register               ``u_apb_regs.pol_inv``                       at a ``CTRL`` write
-Settings crossing          ``cfg_hold[42]``, shadow ``cfg_pol_inv``     with the other settings
-Input frame copy           ``frm_pol_inv``                              at the input's frame start
-Line descriptor            ``g_desc[0..15].entry_pol_inv``              with the line's descriptor
-Scan copy                  ``u_scan_ctrl.frame_pol_inv``                at the frame's first line
-=========================  ===========================================  ===========================
-
-The polarity of each line (section 8.3) and the ``CTRL`` read data take
-the new term. With ``POL_INV`` = 0 every port behaves as in release 1.0 in
-the functional mode. The scan chains that take the new registers are
-longer, and the parity of some of them changes, so the chip's scan patterns
-must be generated again for release 1.1 (the integration notes give the
-chains).
-
-17.2 Delivery as an ECO
------------------------
-
-Release 1.0 stays as it was signed off. Its RTL, testbench, model and flow
-are unchanged, so ``make`` still rebuilds its database exactly. The RTL
-change and the test changes stand as patches in ``eco/pol_inv``, which
-``make`` applies to a copy under ``build``. The steps below then turn a
-copy of the release database into release 1.1, and no stage of the base
-flow runs again.
-
-=====================  ==================================================================
-Step                   Action
-=====================  ==================================================================
-Synthesis              the patched RTL through the frozen synthesis script
-Functional patch       ``eco/functional_patch.py`` compares the two synthesized netlists
-                       register by register with Yosys and takes the fan-in cones of the
-                       registers whose next state differs and of the new registers
-Netlist edit           ``eco/apply_patch.tcl`` copies those cones into the database,
-                       connects them by the names of registers, ports and macro pins,
-                       and removes the gates that the old cones leave without a load
-Placement              each new cell starts beside the cells that it connects to and is
-                       legalized with every other cell locked, and with placement
-                       blockages over the held clock wiring on M1 and M2, a site wider
-                       on each side, so that no new cell stands under a clock wire
-Clock and scan         each new register takes the clock leaf of the nearest register
-                       that the synthesized netlist clocks from the same net (the same
-                       clock gate or clock port), and is stitched into that register's
-                       chain just ahead of it
-Routing                the nets whose pins changed, and the held nets whose wires lie
-                       over a new cell on a layer that the cell uses, are routed in a
-                       scratch design in which every other net is special wiring, and
-                       their wires are copied back; a held net in a violation, or on a
-                       pin that DRT-1231 names, is routed in the next attempt as well
-Spacing rounds         the router's checker on the routed database names the spacings
-                       between routed and held nets; a round routes those nets again,
-                       the held signal net too, with the held shapes near their guides
-                       and on the layers above and below copied as obstructions, and a
-                       keep-out where the held net is a clock net; both nets of a
-                       spacing between two routed nets are routed again; every other
-                       wire, earlier routes included, is held
-Repair                 slew, capacitance, setup and hold on extracted parasitics, with
-                       every net outside the ECO held and no held buffer removed, and
-                       the repaired nets (with the nets of any resized cell) routed in
-                       the same way, spacing rounds included
-Closure                a round can take up a held net and change its delay, so every
-                       route is followed by extraction and a repair on all nets routed
-                       so far, until a repair changes no cell (``eco/close_timing.sh``,
-                       at most four passes)
-=====================  ==================================================================
-
-The router does not check corner-to-corner spacing against special
-wiring, but does against obstructions (run R23), so the held route left
-such spacings between routed and held wires, which sign-off reported in
-run R22; the spacing rounds find and route them again. Rounds that copied
-held shapes on the guide's own layer left 13 on M3 in run R24. Copies on
-the layers above and below as well, with both nets of a spacing between
-two routed nets routed again, left none in run R25. A held clock net
-that is routed again moves the clock arrival of the registers behind it,
-which cost up to 4.2 ps of hold at FF in run R22. There 65 of the 207
-new cells stood under or within a site of held clock wiring on M1 and M2,
-whose nets the route then took up; the placement blockages keep them
-clear of it (run R23).
-
-The sign-off configuration ``tcon_pixel_pol_inv.toml`` (``tcon_pixel-pol_inv``)
-includes the same limits, starts its ``[frozen]`` check from the release
-database and bounds the size of the ECO by goals.
-
-17.3 Measured results
----------------------
-
-Run R22 built release 1.1 on the database of run R20, step by step in
-scratch folders. Run R24 is the release run of 1.1, a ``make signoff``
-that built release 1.0 again (SIGNOFF PASS, R20's figures) and the ECO on
-it; its clone was moved forward while it ran (run record R24). Neither
-passes sign-off: R24 gives SIGNOFF OPEN with routing, DRC and the record
-open. The figures below are the sign-off command's and the project's own
-checks' on their databases.
-
-=======================================  ==================  ======================  ======================
-Target                                   Limit               R22                     R24
-=======================================  ==================  ======================  ======================
-Setup, ``clk`` at SS, func               941 ps              +26.0 ps slack          +35.7 ps slack
-Hold, func and shift, SS, TT and FF      0 ps slack          -4.2 ps (shift, FF)     +0.8 ps (shift, FF)
-Routing                                  clean               103 corner spacings     13 corner spacings
-                                                             on M2 and M3            on M3
-DRC                                      clean               68 on M2 and M3         7 on M3 (74 windows)
-LVS, equivalence, frozen placement       pass                pass                    pass
-Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      5 edges, SS and FF
-Cells, synthesized and placed            \-                  25,307 and 28,339       25,307 and 28,341
-Cells added, removed, moved              \-                  213, 6, 0               215, 6, 0
-Nets with a changed wire                 \-                  534                     678
-SLVT share                               32% or less         8.2%                    8.2%
-Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)
-``clk`` register skew at SS              94 ps               69.2 ps                 59.5 ps
-``clk`` insertion at SS                  470 ps              410.3 ps                400.3 ps
-Port skew, the sign-off figure, SS       47.1 ps             40.9 ps (R20: 40.4 ps)  41.1 ps
-Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps
-Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps
-=======================================  ==================  ======================  ======================

@@ -2,9 +2,9 @@
    R25_eco_closure_trial.rst   ECO of release 1.1 with the closure loop
    ----------------------------------------------------------------------
 
-=======================================
+========================================
 R25 ECO of Release 1.1 with Closure Loop
-=======================================
+========================================
 
 1 Run
 =====
