@@ -20,13 +20,15 @@ RTL      := $(sort $(wildcard rtl/*.v))
 PLATFORM := flow/platform.tcl
 ASAP7    := $(FLOW_HOME)/platforms/asap7
 
-# Release 1.1 is the ECO pol_inv on the release 1.0 database.
+# Release 1.1 is the ECO pol_inv on the release 1.0 database, and
+# release 1.2 adds spare cells to the release 1.1 database.
 ECO_NAME    := pol_inv
 ECO_DIR     := build/eco/$(ECO_NAME)
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_COPIED  := $(RTL) $(sort $(wildcard tb/*.sv tb/models/*.v model/*.py tests/*.py tests/cases/*.hex tests/formal/*))
 ECO_THREADS := 8
+SPARES_DIR  := build/eco/spares
 
 .PHONY: all synth synth_trial floorplan pdn place cts groute droute eco final gds early slvt timing clean \
         test test-model test-lane four-state formal-scan check-floorplan function ci
@@ -231,10 +233,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_gds.stamp $(BUILD)/6_final.odb
 
 VIEWS := build/views
 
-# The views of the latest release, 1.1, from the ECO's database
+# The views of the latest release, 1.2, from its database
 .PHONY: views
-views: $(ECO_DIR)/6_final.gds
-	BUILD=$(ECO_DIR) VIEWS=$(VIEWS) scripts/views.sh
+views: $(SPARES_DIR)/6_final.gds
+	BUILD=$(SPARES_DIR) VIEWS=$(VIEWS) scripts/views.sh
 
 # ----------------------------------------------------------------------
 # Checks
@@ -289,7 +291,7 @@ test: test-model test-lane four-state formal-scan
 # The function checks and the flow to placement run side by side.
 ci:
 	$(MAKE) test eco-test
-	$(MAKE) -j2 function eco-function ci-flow
+	$(MAKE) -j3 function eco-function spares-function ci-flow
 
 .PHONY: ci-flow
 ci-flow: place check-floorplan
@@ -321,17 +323,30 @@ slvt-final: $(BUILD)/6_final.odb
 
 own-checks: four-state-netlist clock-report slvt-final check-floorplan scan-flush bank-latency
 
-# Release 1.0 from the committed files to GDS and release 1.1 as an ECO
-# on its database, each signed off by the sign-off command and the
-# project's own checks, then the hand-off views of release 1.1 with their
-# checks. The release 1.0 sign-off runs while the ECO is built. A failing
-# check does not hold back the others.
+# Release 1.0 from the committed files to GDS, release 1.1 as an ECO on
+# its database and release 1.2 as an ECO on that, each signed off by the
+# sign-off command and the project's own checks, then the hand-off views
+# of release 1.2 with their checks. Each release's sign-off runs while the
+# next is built. A failing check does not hold back the others.
 signoff: gds
 	status=0; \
-	$(MAKE) -j2 -k signoff-base signoff-eco || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) -k eco-own-checks || status=1; \
+	$(MAKE) -j3 -k signoff-base signoff-eco signoff-spares || status=1; \
+	$(MAKE) -j3 -k own-checks eco-own-checks spares-own-checks || status=1; \
 	$(MAKE) views || status=1; \
+	exit $$status
+
+# Release 1.0 and 1.1 alone, each with its own checks
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0: gds
+	status=0; \
+	$(MAKE) -k signoff-base || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+signoff-1.1: gds
+	status=0; \
+	$(MAKE) -j2 -k signoff-base signoff-eco || status=1; \
+	$(MAKE) -j2 -k own-checks eco-own-checks || status=1; \
 	exit $$status
 
 signoff-base: gds
@@ -339,6 +354,9 @@ signoff-base: gds
 
 signoff-eco: eco-final
 	signoff run signoff/tcon_pixel_$(ECO_NAME).toml -j 6 --out build/signoff/tcon_pixel-$(ECO_NAME)
+
+signoff-spares: spares-final
+	signoff run signoff/tcon_pixel_spares.toml -j 6 --out build/signoff/tcon_pixel-spares
 
 # ----------------------------------------------------------------------
 # Netlist simulation
@@ -516,3 +534,113 @@ eco-bank-latency: $(ECO_DIR)/6_final.odb
 	SDF_CORNER=FF scripts/bank_latency.sh $< $(ECO_DIR)/netsim/latency_FF
 
 eco-own-checks: eco-four-state eco-clock-report eco-slvt eco-check-floorplan eco-scan-flush eco-bank-latency
+
+# ----------------------------------------------------------------------
+# Release 1.2: spare cells on the release 1.1 database
+# ----------------------------------------------------------------------
+
+# No stage of the base flow or of the 1.1 ECO runs again. The spares and
+# their tie cells go on free sites of a copy of the release 1.1 database,
+# and only the tie nets, with the held nets over new cells, are routed.
+
+.PHONY: spares-function spares-place spares-route spares-final
+
+# The bench, mutants and coverage under the release 1.2 configuration
+spares-function: eco-src
+	signoff run signoff/tcon_pixel_spares.toml --only lock,design,bench,mutants,coverage \
+	    --out build/signoff_spares_function
+
+spares-place: $(SPARES_DIR)/2_placed.odb
+
+$(SPARES_DIR)/2_placed.stamp: $(ECO_DIR)/6_final.stamp FORCE
+	+@mkdir -p $(SPARES_DIR) && scripts/stamp.sh $@ $< eco/place_spares.tcl $(PLATFORM_INPUTS)
+
+$(SPARES_DIR)/2_placed.odb: $(SPARES_DIR)/2_placed.stamp $(ECO_DIR)/6_final.odb
+	SPARES_START=$(ECO_DIR)/6_final.odb SPARES_OUT=$@ \
+	    $(OPENROAD) -log $(SPARES_DIR)/2_placed.log eco/place_spares.tcl
+
+spares-route: $(SPARES_DIR)/6_eco.odb
+
+$(SPARES_DIR)/6_eco.stamp: $(SPARES_DIR)/2_placed.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(ECO_ROUTE_INPUTS)
+
+$(SPARES_DIR)/6_eco.odb: $(SPARES_DIR)/6_eco.stamp $(SPARES_DIR)/2_placed.odb
+	eco/route_held.sh $(SPARES_DIR)/2_placed.odb $(SPARES_DIR)/2_placed.nets $(SPARES_DIR)/3_routed.odb \
+	    $(ECO_THREADS) $(SPARES_DIR)/2_placed.cells
+	cp $(SPARES_DIR)/3_routed.odb $@
+
+spares-final: $(SPARES_DIR)/6_final.gds
+
+$(SPARES_DIR)/6_final.stamp: $(SPARES_DIR)/6_eco.stamp FORCE
+	+@scripts/stamp.sh $@ $< $(FINAL_INPUTS) $(GDS_INPUTS)
+
+$(SPARES_DIR)/6_final.odb: $(SPARES_DIR)/6_final.stamp $(SPARES_DIR)/6_eco.odb
+	BUILD=$(SPARES_DIR) $(OPENROAD) -log $(SPARES_DIR)/6_final.log flow/final.tcl
+
+$(SPARES_DIR)/6_final.gds: $(SPARES_DIR)/6_final.odb
+	BUILD=$(SPARES_DIR) scripts/gds.sh > $(SPARES_DIR)/6_gds.log 2>&1 || { tail -20 $(SPARES_DIR)/6_gds.log; exit 1; }
+
+.PHONY: spares-picture
+spares-picture: $(SPARES_DIR)/6_final.odb
+	PICTURE_DB=$< PICTURE_RESOLUTION=0.4 PICTURE_OUT=runs/tcon_pixel_1_2_route.png PICTURE_SPARES=1 \
+	    $(OPENROAD) -log $(SPARES_DIR)/picture_route.log flow/picture.tcl
+
+# ----------------------------------------------------------------------
+# Release 1.2: checks
+# ----------------------------------------------------------------------
+
+.PHONY: spares-own-checks spares-four-state spares-clock-report spares-slvt spares-check-floorplan \
+        spares-scan-flush spares-bank-latency spares-distance spares-distance-probe spares-table
+
+spares-four-state: $(SPARES_DIR)/6_final.odb
+	mkdir -p $(SPARES_DIR)/four_state
+	NETLIST_DB=$< NETLIST_OUT=$(SPARES_DIR)/four_state/final.v $(OPENROAD) -log $(SPARES_DIR)/four_state/netlist.log \
+	    scripts/write_netlist.tcl
+	scripts/four_state.sh $(SPARES_DIR)/four_state/final.v
+
+spares-clock-report: $(SPARES_DIR)/6_final.odb
+	status=0; \
+	for mode in func shift; do for corner in SS TT FF; do \
+	    BUILD=$(SPARES_DIR) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(OPENROAD) \
+	        -log $(SPARES_DIR)/7_clock_$${mode}_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; done; \
+	exit $$status
+
+spares-slvt: $(SPARES_DIR)/6_final.odb
+	SLVT_INPUT=$< $(OPENROAD) -log $(SPARES_DIR)/6_final_slvt.log scripts/slvt_share.tcl
+
+spares-check-floorplan: $(SPARES_DIR)/6_final.odb
+	CHECK_PLACED_DB=$< CHECK_FLOORPLAN_DB=$(BUILD)/2_floorplan.odb \
+	    $(OPENROAD) -log $(SPARES_DIR)/6_final_check.log scripts/check_floorplan.tcl
+
+# The chains are those of release 1.1, with its added registers.
+spares-scan-flush: $(SPARES_DIR)/6_final.odb
+	SCAN_ADDED=$(ECO_DIR)/2_patched.registers scripts/scan_flush.sh $< $(SPARES_DIR)/netsim/flush
+
+spares-bank-latency: $(SPARES_DIR)/6_final.odb
+	SDF_CORNER=SS scripts/bank_latency.sh $< $(SPARES_DIR)/netsim/latency_SS
+	SDF_CORNER=FF scripts/bank_latency.sh $< $(SPARES_DIR)/netsim/latency_FF
+
+spares-distance: $(SPARES_DIR)/6_final.odb
+	SPARE_DB=$< $(OPENROAD) -log $(SPARES_DIR)/6_final_distance.log scripts/spare_distance.tcl
+
+# The distance check must fail on a copy without the group that covers
+# the most logic.
+spares-distance-probe: $(SPARES_DIR)/6_final.odb
+	SPARE_DB=$< SPARE_GROUP=g10 SPARE_OUT=$(SPARES_DIR)/probe_without_g10.odb \
+	    $(OPENROAD) -log $(SPARES_DIR)/probe_drop.log scripts/spare_drop_group.tcl
+	SPARE_DB=$(SPARES_DIR)/probe_without_g10.odb $(OPENROAD) -log $(SPARES_DIR)/probe_distance.log \
+	    scripts/spare_distance.tcl > $(SPARES_DIR)/probe_distance.out 2>&1; \
+	status=$$?; \
+	grep "^spare_distance:" $(SPARES_DIR)/probe_distance.out; \
+	if [ $$status -eq 0 ] || ! grep -q "^spare_distance: FAIL [0-9]* cells over" $(SPARES_DIR)/probe_distance.out; then \
+	    echo "spares-distance-probe: FAIL, the check did not fail on the distance without g10"; exit 1; \
+	fi; \
+	echo "spares-distance-probe: PASS, the check fails without g10"
+
+# Table of the spares (generated, committed)
+spares-table: $(SPARES_DIR)/6_final.odb
+	SPARE_DB=$< SPARE_TABLE=doc/spare_table.rst $(OPENROAD) -log $(SPARES_DIR)/spare_table.log scripts/spare_table.tcl
+
+spares-own-checks: spares-four-state spares-clock-report spares-slvt spares-check-floorplan spares-scan-flush \
+                   spares-bank-latency spares-distance spares-distance-probe

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# tcon_pixel_spares.toml  Sign-off configuration of release 1.2
+# ----------------------------------------------------------------------
+
+include  = ["signoff/tcon_pixel.limits.toml", "signoff/power_sources.toml",
+            "signoff/tcon_pixel_common.toml", "eco/pol_inv/bench.toml"]
+name     = "tcon_pixel-spares"
+design   = "eco/pol_inv/design.json"
+patience = 4
+
+# The function is release 1.1's, so the synthesized netlist is its.
+[files]
+synth = "build/eco/pol_inv/1_synth.v"
+odb   = "build/eco/spares/6_final.odb"
+gds   = "build/eco/spares/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Frozen against release 1.1
+# ----------------------------------------------------------------------
+
+# The release 1.1 database is the start. Only the spares and their tie
+# cells are new, and no cell of release 1.1 changes.
+[frozen]
+start  = "build/eco/pol_inv/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*", "sparetie_*"]
+reason = """the spare cells (spare_<group>_<cell>_<n>) and their tie cells \
+(sparetie_<group>_<n>) are added on free sites; every spare input is on a \
+tie net and every spare output is unconnected"""
+
+# ----------------------------------------------------------------------
+# Size of the ECO
+# ----------------------------------------------------------------------
+
+# From the trial run R27: 445 spares and 79 tie cells in 36 groups; no
+# cell of release 1.1 is removed, resized or moved.
+[[goal]]
+figure = "cells_added"
+max    = 524
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
