@@ -45,7 +45,7 @@ against the figures that run R25 recorded.
     PASS  record       17 of 17 items passed
 
 Release 1.0 came out with R20's figures (setup +43.9 ps at SS, hold +1.8 ps
-in the shift mode at FF, 28,132 placed cells, port skew 40.4 ps, static drop
+in the shift mode at FF, 28,132 placed cells, port skew 40.4 ps (``pclk``), static drop
 1.83%). The 99 figures of release 1.1 in the sign-off report equal those of
 run R25, apart from the bench's simulation time.
 
@@ -56,7 +56,8 @@ Setup, func SS                      +43.9 ps                +33.7 ps
 Hold, worst (shift, FF)             +1.8 ps                 +2.3 ps
 Placed cells                        28,132                  28,339
 Routing and DRC violations          0                       0
-Port skew, SS                       40.4 ps                 40.9 ps
+Port skew, clk port registers, SS   24.8 ps                 25.2 ps
+Port skew, pclk port registers, SS  40.4 ps                 40.9 ps
 Static IR drop, worse rail          1.83%                   1.83%
 ==================================  ======================  ======================
 
@@ -128,7 +129,65 @@ models), and the netlist with the database in both modes.
     PASS view_liberty shift SS: 960 arcs, setup and hold within 0.002 ps, clock to output within 1.31 ps, 32 of 32 scan ports with arcs
     PASS view_netlist shift: 715 worst endpoints over SS, TT and FF, slacks within 0.0000 ps; 28339 logic ...
 
-6 Not checked
+6 Worst paths
+=============
+
+The worst setup and hold path of each mode at its binding corner is given
+below for release 1.1, from the path reports of the sign-off command's
+timing sessions in this run. Setup binds at SS and hold at FF in both modes
+of both releases. No timing session was run again for this section. A path
+starts at a register or port and ends at the pin named, and slacks are in
+ps.
+
+=====  ========  ===================================================================  ===========  ======  =========
+Mode   Check     Start point and end point                                            Clocks       Slack   ECO cell
+=====  ========  ===================================================================  ===========  ======  =========
+func   setup SS  ``u_core_reset.logic_n$_DFF_P_``                                     ``clk``      +33.7   none
+                 ``u_ring_hub.g_buffer[2].u_gate.u_icg/ENA`` (clock gating check)
+func   hold FF   ``u_ring_hub.desc_entries[131]$_DFF_P_``                             ``clk``      +3.7    none
+                 ``u_ring_hub.desc_entries[39]$_DFF_P_/SI``
+shift  setup SS  ``cfg_hold[18]$_SDFF_PP0_``                                          ``pclk`` to  +462.1  none
+                 ``cfg_height[2]$_SDFF_PP1_/D`` (crossing bound of 941 ps)            ``clk``
+shift  hold FF   ``scan_in[15]``                                                      ``clk``      +2.3    none
+                 ``u_ring_hub.g_group[3].u_group.ret_data[9]$_DFF_P_/SI``
+=====  ========  ===================================================================  ===========  ======  =========
+
+Release 1.0 is given below for comparison. Its paths are the same in the
+shift mode.
+
+=====  ========  ===================================================================  ===========  ======  =========
+Mode   Check     Start point and end point                                            Clocks       Slack   ECO cell
+=====  ========  ===================================================================  ===========  ======  =========
+func   setup SS  ``fm_wr_ready``                                                      ``clk``      +43.9   none
+                 ``fm_wr_data[19]$_DFFE_PP_/D``
+func   hold FF   ``u_ring_hub.g_group[0].u_group.g_bank[0].u_bank.wdata[7]$_DFF_P_``  ``clk``      +5.0    none
+                 ``u_ring_hub.g_group[0].u_group.g_bank[0].u_bank.u_macro/wd_in[7]``
+shift  setup SS  ``cfg_hold[18]$_SDFF_PP0_``                                          ``pclk`` to  +468.0  none
+                 ``cfg_height[2]$_SDFF_PP1_/D`` (crossing bound of 941 ps)            ``clk``
+shift  hold FF   ``scan_in[15]``                                                      ``clk``      +1.8    none
+                 ``u_ring_hub.g_group[3].u_group.ret_data[9]$_DFF_P_/SI``
+=====  ========  ===================================================================  ===========  ======  =========
+
+The ECO's cells were found by comparing the instance names of the two
+databases. Apart from fillers and decaps, release 1.1 adds 213 instances
+(186 prefixed ``pol_inv``, the 21 new registers and the 6 buffers of the
+repair) and removes the 6 dead gates of the frozen check's list. None of
+them lies on a path above, on the data path or on either clock path.
+
+Two of the functional paths of release 1.1 lost slack next to ECO cells.
+The setup path was the second worst of release 1.0 at +44.1 ps. In release
+1.1 the ECO gate ``pol_inv_35764`` is a fourth load on the output of
+``u_core_reset.logic_n$_DFF_P_`` (2.57 to 3.46 fF), which delays the
+register by 5.7 ps and the arrival at the clock gate by 11.0 ps, so the path
+loses 10.4 ps and becomes the worst. The worst path of release 1.0 is at
++43.5 ps in release 1.1. The hold path was at +7.6 ps in release 1.0, and
+the entry clock leaves of ``g_desc[4]`` and ``g_desc[1]``, which clock its
+two registers, each took one of the new ``entry_pol_inv`` registers as a
+sink. In the shift mode the second worst setup path of release 1.1 is a new
+one, from ``cfg_hold[42]$_DFF_P_`` to ``cfg_pol_inv$_SDFF_PP0_`` at +466.7
+ps, and it is made of ECO cells throughout.
+
+7 Not checked
 =============
 
 The ``lock`` check was not applicable in the clone, as in runs R20 and
