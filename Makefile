@@ -553,10 +553,10 @@ spares-function: eco-src
 spares-place: $(SPARES_DIR)/2_placed.odb
 
 $(SPARES_DIR)/2_placed.stamp: $(ECO_DIR)/6_final.stamp FORCE
-	+@mkdir -p $(SPARES_DIR) && scripts/stamp.sh $@ $< eco/place_spares.tcl $(PLATFORM_INPUTS)
+	+@mkdir -p $(SPARES_DIR) && scripts/stamp.sh $@ $< eco/place_spares.tcl $(PLATFORM_INPUTS) $(FUNC_INPUTS)
 
 $(SPARES_DIR)/2_placed.odb: $(SPARES_DIR)/2_placed.stamp $(ECO_DIR)/6_final.odb
-	SPARES_START=$(ECO_DIR)/6_final.odb SPARES_OUT=$@ \
+	SPARES_START=$(ECO_DIR)/6_final.odb SPARES_SPEF=$(ECO_DIR)/6_final.spef SPARES_OUT=$@ \
 	    $(OPENROAD) -log $(SPARES_DIR)/2_placed.log eco/place_spares.tcl
 
 spares-route: $(SPARES_DIR)/6_eco.odb

@@ -3,11 +3,17 @@
 # ----------------------------------------------------------------------
 
 set start $::env(SPARES_START)
+set spef  $::env(SPARES_SPEF)
 set out   $::env(SPARES_OUT)
 set stem  [file rootname $out]
 
 read_db $start
 source flow/platform.tcl
+
+# Timing of the release at SS, to keep the flops off nets near a limit
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -92,7 +98,28 @@ set window_y [expr {8 * $units}]
 # flop may stand under at the cost of routing those nets again. The M2
 # shapes of clock nets and of nets to an SRAM pin are kept off as well:
 # the SRAM data and address inputs have the least hold margin in the block
-# (a few ps at FF), and a new route would change their delay.
+# (a few ps at FF), and a new route would change their delay. So are those
+# of nets with less than 100 ps of setup or 30 ps of hold slack at SS: in
+# run R27 a flop in the channel took up the reset fan-out net net2340 on
+# the worst setup path, whose new route cost it 10.5 ps.
+set setup_margin 100.0
+set hold_margin  30.0
+proc near_limit {net} {
+    global setup_margin hold_margin
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { lappend drivers [get_pins [$iterm getName]] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { lappend drivers [get_ports [$bterm getName]] }
+    }
+    if {[llength $drivers] != 1} { return 1 }
+    set setup [get_property [lindex $drivers 0] slack_max]
+    set hold  [get_property [lindex $drivers 0] slack_min]
+    if {![string is double -strict $setup] || ![string is double -strict $hold]} { return 1 }
+    return [expr {$setup < $setup_margin || $hold < $hold_margin}]
+}
+set near_limit_nets 0
 set keep_boxes {}
 set m2_boxes {}
 proc widened {x1 y1 x2 y2} {
@@ -110,6 +137,10 @@ foreach net [$block getNets] {
     set clock [expr {[$net getSigType] eq "CLOCK"}]
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { set clock 1 }
+    }
+    if {!$clock && [near_limit $net]} {
+        set clock 1
+        incr near_limit_nets
     }
     set name [$net getName]
     $iterator begin $wire
@@ -133,6 +164,7 @@ foreach net [$block getNets] {
     }
 }
 puts "place_spares: [llength $keep_boxes] held shapes kept off every spare, [llength $m2_boxes] held M2 shapes"
+puts "place_spares: $near_limit_nets nets within $setup_margin ps of setup or $hold_margin ps of hold kept off"
 
 # Taken intervals of each row, by class, as x pairs. Rows are indexed by
 # their place on the row grid.
@@ -469,9 +501,11 @@ proc place_group {cx cy logic extras} {
         }
     }
 
+    # A tie net is named after its cell and pin, since a netlist cannot
+    # hold a net and a cell of the same name.
     set load [dict create]
     foreach tie $ties {
-        set net [odb::dbNet_create $block [$tie getName]]
+        set net [odb::dbNet_create $block [$tie getName]_L]
         [$tie findITerm L] connect $net
         dict set load $tie 0
     }
@@ -491,7 +525,7 @@ proc place_group {cx cy logic extras} {
         }
         if {$chosen eq {}} { error "place_spares: no tie cell of group $group has room for [$inst getName]" }
         set tie [lindex $chosen 1]
-        foreach iterm $pins { $iterm connect [$block findNet [$tie getName]] }
+        foreach iterm $pins { $iterm connect [$block findNet [$tie getName]_L] }
         dict incr load $tie [llength $pins]
     }
     lappend groups [dict create name $group centre [list $cx $cy] spares $spares ties $ties points $points logic $logic m2 $group_m2]
@@ -583,7 +617,7 @@ foreach entry $order {
         $inst rename $name
     }
     foreach tie [dict get $group ties] {
-        [[$tie findITerm L] getNet] rename [$tie getName]
+        [[$tie findITerm L] getNet] rename [$tie getName]_L
     }
     lappend spares {*}[dict get $group spares]
     lappend ties [dict get $group ties]
@@ -667,7 +701,7 @@ foreach inst $new_insts { puts $file [$inst getName] }
 close $file
 set file [open $stem.nets w]
 foreach group_ties $ties {
-    foreach tie $group_ties { puts $file [$tie getName] }
+    foreach tie $group_ties { puts $file [[[$tie findITerm L] getNet] getName] }
 }
 close $file
 puts "place_spares: [llength $spares] spares and [llength [concat {*}$ties]] tie cells in $group_count groups"

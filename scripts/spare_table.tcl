@@ -74,6 +74,23 @@ foreach inst [$block getInsts] {
 if {[lsearch -index 3 $entries spare] < 0} {
   fail "no spare cell in $database"
 }
+
+# Stuck-at faults, two on every signal pin of a standard cell, uncollapsed
+proc signal_pins {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { incr count }
+  }
+  return $count
+}
+set faults [dict create spare 0 tie 0 logic 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
+  set name [$inst getName]
+  set kind [expr {[string match sparetie_* $name] ? "tie" : [string match spare_* $name] ? "spare" : "logic"}]
+  dict incr faults $kind [expr {2 * [signal_pins $inst]}]
+}
 set types [lsort -unique $types]
 
 # ----------------------------------------------------------------------
@@ -228,7 +245,22 @@ activity file. OpenSTA takes every input on a tie net at 0.
 
 [rst_table {Cells Count {Leakage at TT (nW)}} $power_rows]
 
-3 Cells
+3 Test
+======
+
+The spares are out of the scan chains. Every input is tied low and every
+output is unconnected, so no stuck-at fault on a spare or tie cell can be
+observed, and each is untestable. The faults are counted below as two on
+every signal pin, before collapsing, against those of the logic cells of
+release 1.1. Fault coverage over all faults falls by the spares' share;
+test coverage, which leaves untestable faults out, does not change.
+
+[rst_table {Cells Faults {Share of all faults}} [list \
+  [list "Logic of release 1.1" [dict get $faults logic] [format %.2f%% [expr {100.0 * [dict get $faults logic] / ([dict get $faults logic] + [dict get $faults spare] + [dict get $faults tie])}]]] \
+  [list "Spares, untestable" [dict get $faults spare] [format %.2f%% [expr {100.0 * [dict get $faults spare] / ([dict get $faults logic] + [dict get $faults spare] + [dict get $faults tie])}]]] \
+  [list "Ties, untestable" [dict get $faults tie] [format %.2f%% [expr {100.0 * [dict get $faults tie] / ([dict get $faults logic] + [dict get $faults spare] + [dict get $faults tie])}]]]]]
+
+4 Cells
 =======
 
 Every spare and tie is listed below by group and name, with its master,

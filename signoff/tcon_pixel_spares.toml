@@ -19,14 +19,17 @@ gds   = "build/eco/spares/6_final.gds"
 # ----------------------------------------------------------------------
 
 # The release 1.1 database is the start. Only the spares and their tie
-# cells are new, and no cell of release 1.1 changes.
+# cells are new, and no cell of release 1.1 changes. The check takes the
+# spare flops as new registers and clock-tree sinks, whose clock pins are
+# tied; the tie cells (sparetie_<group>_<n>) are not changes of the kept
+# kinds, so the except list names the spares alone (run R27).
 [frozen]
 start  = "build/eco/pol_inv/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*", "sparetie_*"]
-reason = """the spare cells (spare_<group>_<cell>_<n>) and their tie cells \
-(sparetie_<group>_<n>) are added on free sites; every spare input is on a \
-tie net and every spare output is unconnected"""
+except = ["spare_*"]
+reason = """the spare cells (spare_<group>_<cell>_<n>) are added on free sites \
+beside their tie cells; every spare input is on a tie net and every spare \
+output is unconnected"""
 
 # ----------------------------------------------------------------------
 # Size of the ECO
