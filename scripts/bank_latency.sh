@@ -66,11 +66,16 @@ iverilog -g2012 -gspecify -o "$work/bank_latency.vvp" -s bank_latency_tb -I "$wo
 vvp -n "$work/bank_latency.vvp" > "$work/run.log" 2>&1
 
 # Every SDF line must find its cell, pin or net, or the delays are partial.
-sdf_errors=$(grep -c "SDF ERROR\|SDF WARNING\|Could not find" "$work/run.log")
+# The paths of a spare cell of release 1.2 end on its unconnected output,
+# which the simulator drops, so only those are counted apart.
+spare_paths=$(grep -c "SDF ERROR: .*Unable to match ModPath .* in bank_latency_tb\.dut\.spare_" "$work/run.log")
+sdf_errors=$(grep "SDF ERROR\|SDF WARNING\|Could not find" "$work/run.log" \
+    | grep -vc "SDF ERROR: .*Unable to match ModPath .* in bank_latency_tb\.dut\.spare_")
+[ "$spare_paths" -eq 0 ] || echo "SDF $spare_paths paths of spare cells to their unconnected outputs left out"
 grep -v "SDF ERROR\|SDF WARNING\|Could not find\|NULL handle" "$work/run.log" | grep -v "^warning: ce_in" | tail -30
 if [ -n "$sdf" ]; then
     echo "SDF $sdf_parameter annotated with $sdf_errors errors or warnings"
-    [ "$sdf_errors" -eq 0 ] || { grep -m5 "SDF ERROR\|SDF WARNING" "$work/run.log"; fail "the SDF was not fully annotated"; }
+    [ "$sdf_errors" -eq 0 ] || { grep "SDF ERROR\|SDF WARNING" "$work/run.log" | grep -v "dut\.spare_" | head -5; fail "the SDF was not fully annotated"; }
     grep -q "^clock arrives at the hub request register [1-9]" "$work/run.log" \
         || fail "the SDF delays did not reach the clock tree"
 fi

@@ -526,12 +526,46 @@ proc clock_of {inst} {
   return ""
 }
 
+# A spare flop of release 1.2 stays out of the chains. It counts as one
+# only by its name and with every input on a spare tie cell.
+proc is_tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin {D SE SI CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach other [[$iterm getNet] getITerms] {
+      set driver [$other getInst]
+      if {[[$other getMTerm] getIoType] eq "OUTPUT" && [string match sparetie_* [$driver getName]] &&
+          [string match TIELO* [[$driver getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set flops {}
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![is_flop $master]} {
     continue
+  }
+  if {[is_tied_spare $inst]} {
+    incr spare_flops
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    miss "spare flop [$inst getName] has an input off its tie cell"
   }
   if {![is_scan_flop $master]} {
     incr plain
@@ -609,6 +643,9 @@ if {[dict size $previous] == 0 && [llength $chain_heads] == 0} {
   if {$loose > 10} {
     miss "[expr {$loose - 10}] more scan flops are on no chain"
   }
+}
+if {$spare_flops > 0} {
+  puts "scan                       $spare_flops spare flops with every input tied, out of the chains"
 }
 
 # ----------------------------------------------------------------------

@@ -60,14 +60,34 @@ proc rise_arrival {pin} {
     return $found
 }
 
+# A spare flop of release 1.2 has its clock pin tied and no clock. It
+# counts as one only by its name and with the pin on a spare tie cell.
+proc tied_spare {pin} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    foreach other [[$iterm getNet] getITerms] {
+        set driver [$other getInst]
+        if {[[$other getMTerm] getIoType] eq "OUTPUT" && [string match sparetie_* [$driver getName]] &&
+            [string match TIELO* [[$driver getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 sta::worst_slack_cmd max
 set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set spares 0
 set latencies {}
 set places    {}
 set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
     set cell [[[$pin instance] cell] name]
     if {[string match "fakeram*" $cell]} continue
+    if {[tied_spare $pin]} {
+        incr spares
+        continue
+    }
     set found [rise_arrival $pin]
     if {[dict size $found] != 1} {
         lappend unclocked [get_full_name $pin]
@@ -207,7 +227,10 @@ foreach clock [all_clocks] {
 # Register clock pins that no clock port reaches
 set stray {}
 foreach pin [sta::all_registers -clock_pins] {
-    if {![dict exists $on_trees $pin]} { lappend stray [get_full_name $pin] }
+    if {![dict exists $on_trees $pin] && ![tied_spare $pin]} { lappend stray [get_full_name $pin] }
+}
+if {$spares} {
+    puts "CLOCK $mode $corner $spares spare flops with the clock pin tied, left out"
 }
 
 # ----------------------------------------------------------------------

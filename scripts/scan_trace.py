@@ -90,9 +90,27 @@ def main():
                 return cell + " " + name
         return "too deep"
 
-    flops = {name: pins for name, (cell, pins) in instances.items() if cell.startswith("SDFH")}
-    roots = {name: clock_root(pins.get("CLK", "")) for name, pins in flops.items()}
+    # A spare flop of release 1.2 stays out of the chains. It counts as one
+    # only by its name and with every input on a spare tie cell.
+    def tied(net):
+        found = driver_of(net)
+        return found is not None and found[0].startswith("sparetie_") and found[1].startswith("TIELO")
+
     errors = []
+    spares = []
+    flops = {}
+    for name, (cell, pins) in instances.items():
+        if not cell.startswith("SDFH"):
+            continue
+        if name.startswith("spare_"):
+            if all(tied(pins.get(pin, "")) for pin in ("D", "SE", "SI", "CLK")):
+                spares.append(name)
+                continue
+            errors.append("spare flop %s has an input off its tie cell" % name)
+        flops[name] = pins
+    if spares:
+        print("scan_trace: %d spare flops with every input tied, out of the chains" % len(spares))
+    roots = {name: clock_root(pins.get("CLK", "")) for name, pins in flops.items()}
     for name, root in roots.items():
         if root not in ("clk", "pclk"):
             errors.append("flop %s clocked from %s" % (name, root))
