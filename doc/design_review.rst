@@ -23,7 +23,9 @@ sections. That review gave FP-1 to FP-6 (section 3). The mirrored top
 macro row that followed run R17 had a review of its own on the same terms,
 which gave FP-7 (section 4). The change of release 1.1 and its delivery as
 an ECO were reviewed on the same terms from the two documents alone, which
-gave PI-1 to PI-5 (section 5).
+gave PI-1 to PI-5 (section 5). The spare cells of release 1.2 were
+reviewed on the same terms from the requirements and their section of the
+specification, which gave SP-1 to SP-9 (section 6).
 
 Severity is high where pixels, lines or frames come out wrong, data is lost
 or the block hangs, and medium where the fault is limited to one corner case,
@@ -405,7 +407,7 @@ The findings are listed below.
    * - PI-5
      - The routing step reroutes the changed nets with every other net's
        wires kept, which is the incremental mode that stopped on DRT-1231 in
-       runs R14, R15 and R17 (section 6). A kept wire end on a pin that
+       runs R14, R15 and R17 (section 7). A kept wire end on a pin that
        crosses a worker's box edge stops this reroute in the same way. The
        release flow avoids it only by routing the whole block again, and
        S 17.2 gives no measure against it.
@@ -454,7 +456,101 @@ to ``scan_out`` changes, and the short link into the register behind it
 stays on one leaf like the links that the reorder of S 9 already makes, with
 hold repaired on the new nets.
 
-6 Known weaknesses
+6 Release 1.2
+=============
+
+Release 1.2 adds spare cells to the base layers of release 1.1 (S 18). The
+plan of S 18 was reviewed from the requirements and that section alone,
+with read-only queries of the placed database of run R27. The first query
+of an earlier placement had shown the clock pins of every spare flop
+floating, since only pins of signal type SIGNAL were tied, and that
+placement was not routed. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - SP-1
+     - The flops of 13 groups stand under held M2 wiring of 48 nets, most
+       in the central channel, where no site within 20 um of a group is
+       free of it. The route takes those nets up, with more in its spacing
+       rounds, so more than the tie nets are routed again and no repair
+       follows. ``net2340``, on the worst setup path, lost 10.5 ps.
+     - high
+     - No flop takes up a net within 100 ps of setup or 30 ps of hold
+       slack at SS, a clock net or a net to an SRAM pin. The other nets
+       under flops are routed again and stay listed (S 18.3); the sign-off
+       of release 1.2 judges their timing beside release 1.1's figures.
+     - sign-off of runs R27 and R28 (S 18.6)
+   * - SP-2
+     - A later metal-only fix delivered like release 1.1 adds, legalizes
+       and resizes cells, so its ``base_layers`` check would fail, and the
+       patch of release 1.1 needs OR3 to OR5, OA222 and AND3 gates that
+       are no spare type.
+     - high
+     - S 18.5 now describes the metal-only flow: the changed logic mapped
+       onto the spare types, inputs moved off the tie nets, slew and hold
+       fixed with free BUFx2 spares only.
+     - none yet; a metal-only change has not been made
+   * - SP-3
+     - A spare flop that a fix clocks from the nearest leaf routes that
+       held clock net again and moves every register on it (4.2 ps of hold
+       at FF in run R22); its two new scan links are short shift paths.
+     - medium
+     - S 18.2 requires the hold at FF of every register on the leaf in
+       both modes and of both links, with a spare BUFx2 in a link as the
+       remedy.
+     - none yet
+   * - SP-4
+     - The plan said that a flop stands under the fewest held nets, but
+       the score was distance plus 1.5 um a net: one flop stood under 7
+       nets with a site under 1 net 10.2 um away.
+     - medium
+     - The cost is now 4 um a net, with later groups covering what a
+       further flop leaves beyond the rule, and S 18.3 states the score.
+     - placement log of run R28
+   * - SP-5
+     - The patch of release 1.1 used 20 OR gates, which a fix builds from
+       NOR2 and INV, yet NOR2 came eighth in the order of the extras and
+       got none.
+     - medium
+     - NOR2 now follows the buffers and inverters.
+     - spare table of run R28
+   * - SP-6
+     - The plan said that no don't-use cell is used, while the spare flop
+       ``SDFHx1`` matches the don't-use entry ``SDF*``.
+     - medium
+     - S 18.1 states the exception and its reason: the entry keeps sizing
+       from the scan flop, which the block's own scripts place for every
+       register.
+     - \-
+   * - SP-7
+     - S 18.4 runs the base flow's final script again.
+     - medium
+     - That script only writes the database, DEF, netlists and parasitics
+       and changes no cell or wire; the frozen check compares the result
+       with release 1.1.
+     - ``frozen`` of ``tcon_pixel-spares``
+   * - SP-8
+     - The size rule of 1.5% or the base sets gives 425, while the
+       database holds 445 spares, since later groups add their base sets.
+     - medium
+     - S 18.1 now gives the total as 1.5% plus ten cells a later group;
+       ``cells_added`` is bounded at the recorded count.
+     - ``goals`` of ``tcon_pixel-spares``
+   * - SP-9
+     - The distance check took its types from the spares it found, so a
+       database without any ``OA211x2`` spare would pass.
+     - medium
+     - The check now requires the ten types of S 18.1.
+     - ``scripts/spare_distance.tcl``, run on a copy without a type
+
+7 Known weaknesses
 ==================
 
 The weaknesses below were found by the mutant runs, by the sign-off runs,

@@ -1032,3 +1032,208 @@ Port skew, ``pclk`` port registers, SS  500 ps              40.9 ps (R20: 40.4 p
 Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps                 42.7 ps
 Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps                 51.7 ps
 =======================================  ==================  ======================  ======================  ======================
+
+18 Release 1.2
+==============
+
+18.1 Spare cells
+----------------
+
+Release 1.2 adds spare cells to the base layers of release 1.1 and changes
+no function. A later fix can then be made in the metal layers alone, by
+connecting spares, without a new set of base masks. The fix is not known
+today, so the spares are general.
+
+The mix follows the cells that the release 1.1 patch and its repair used
+and the changes that the known weaknesses point to (*tcon_pixel Design
+Review*, section 7). The patch of 186 gates was mostly buffers (71),
+inverters (26), exclusive-OR gates (18, two of them XNOR), two-input NAND
+(16), OA211 (10), OR gates of two to five inputs (20) and AO21 (7), and it
+added 21 registers. The repair used two-input buffers only. The weaknesses
+point to buffering of long nets from weak drivers (the read-mux nets) and
+to hold margins of a few ps at the SRAM inputs, which call for buffers, and
+a functional change such as ``POL_INV`` calls for gates and registers.
+Wider AND and OR functions are built from NAND2, NOR2 and INV spares, so
+NOR2 follows the buffers and inverters in the order of the extras below.
+Every spare is RVT logic or an LVT flop, as synthesis maps the block, so
+the SLVT share does not grow. The flow's don't-use list stands, with one
+exception: the scan flop ``SDFH*`` is on the list only to keep sizing and
+buffering from using it, and the block's own scripts place it for every
+register (section 11), so the spare flops are placed in the same way.
+
+The table lists the base set, which every group holds.
+
+===========  =========================  ======  ====================================
+Type         Cell                       Inputs  Evidence
+===========  =========================  ======  ====================================
+INVx1        ``INVx1_ASAP7_75t_R``      1       26 in the 1.1 patch
+BUFx2        ``BUFx2_ASAP7_75t_R``      1       71 in the patch, the repair, hold
+NAND2x1      ``NAND2x1_ASAP7_75t_R``    2       16 in the patch
+NOR2x1       ``NOR2x1_ASAP7_75t_R``     2       3 in the patch, ORs with INVx1
+AOI21x1      ``AOI21x1_ASAP7_75t_R``    3       AND-OR inverting, 257 in the block
+OAI21x1      ``OAI21x1_ASAP7_75t_R``    3       2 in the patch
+AO21x1       ``AO21x1_ASAP7_75t_R``     3       7 in the patch
+OA211x2      ``OA211x2_ASAP7_75t_R``    4       10 in the patch
+XOR2x2       ``XOR2x2_ASAP7_75t_R``     2       18 in the patch (XNOR with INVx1)
+SDFHx1       ``SDFHx1_ASAP7_75t_L``     4       21 registers added by the patch
+===========  =========================  ======  ====================================
+
+The groups of the first cover hold 1.5% of the 28,339 placed logic
+cells, or the base set in each group if that is more. The cells beyond the
+base sets go to these groups in proportion to the logic nearest to each, in
+the order BUFx2, INVx1, NOR2x1, SDFHx1, XOR2x2, NAND2x1, OA211x2, AO21x1,
+OAI21x1 and AOI21x1. A group added in a later round to cover logic beyond
+the rule (section 18.3) holds the base set, so the total is 1.5% plus ten
+cells a later group.
+
+18.2 Flops
+----------
+
+The spare flop is the block's scan flop, ``SDFHx1_ASAP7_75t_L``, because
+every register of the block is a scan flop (section 11). A plain flop would
+leave a register that a later fix adds out of the chains, untested, and a
+metal change cannot turn it into a scan flop. Its clock pin is tied low
+like its other inputs. A clock pin on the nearest leaf would add a sink to
+that leaf now and move the arrival of its registers, and the closed timing
+of release 1.1 would change for a flop that may never be used.
+
+A metal-only change that uses a spare flop must therefore do four things.
+It connects the clock pin to the leaf net of the nearest register on the
+same clock (or the same clock gate). That routes a held clock net again,
+which moves the arrival of every register on the leaf (4.2 ps of hold at
+FF in run R22), so the skew and slew of the leaf and the hold at FF of every
+register on it are checked again in both modes. It stitches the flop into
+that register's chain, from the previous scan output to ``SI`` and from
+``QN`` to the next scan input, with ``SE`` on the chain's ``scan_en`` net;
+the two new links are short shift paths, whose hold at FF is checked, with
+a spare BUFx2 in a link as the metal remedy. It regenerates the scan
+patterns of that chain, whose length and parity change.
+
+18.3 Groups and places
+----------------------
+
+The spares stand in groups, each with its own tie cells
+(``TIELOx1_ASAP7_75t_L``). Every input of a spare, the clock pin included,
+is on a tie net, a tie cell drives at most 16 inputs, and every spare output
+is unconnected. Spares are named ``spare_<group>_<cell>_<n>`` and tie cells
+``sparetie_<group>_<n>`` (group ``g00`` upwards from left to right), so
+``spare_*`` finds every spare. A spare inverter with its input tied low is
+also a constant one for a fix.
+
+Every placed logic cell of release 1.1 must lie within 25 um (Manhattan,
+centre to centre) of each type of one group. The groups are placed by a
+greedy cover of the logic in 1 um bins with a reach of 22 um, which leaves
+3 um for the bin and the spread of a group, among places with room for a
+group. Where the spread of a group leaves logic beyond 25 um, further
+groups with the base set cover it. The central channel and the hub gap
+carry groups of their own, since the bank interface and the ring hub sit
+there. ``eco/place_spares.tcl`` places every spare on sites that hold only
+fill, outside every placement blockage and clear of held M1 wiring and of
+held clock wiring on M1 and M2, so that the held route takes up no net for a
+gate. A flop has M2 shapes over nearly all its tracks, and in the central
+channel no site within 20 um of a group is free of held M2 wiring. Each
+base flop takes the place that minimizes its distance to the group's centre
+plus 4 um for each held net over it, first within 4 um of the centre, and
+those nets are routed again. Logic that a flop's distance leaves beyond
+the rule is covered by a later group.
+Nets to an SRAM pin, whose hold margin at FF is a few ps, and nets within
+100 ps of setup or 30 ps of hold slack at SS in release 1.1 are never taken
+up in this way, so no path near a limit is routed again for a flop (run
+R27 lost 10.5 ps of setup on the reset fan-out net ``net2340`` before this
+rule). ``scripts/spare_distance.tcl`` measures the rule on the
+database and fails on a gap.
+
+The groups and every spare are listed in *tcon_pixel Spare Cells*, which
+``scripts/spare_table.tcl`` generates from the database.
+
+18.4 Delivery as an ECO
+-----------------------
+
+The steps below turn a copy of the release 1.1 database into release 1.2.
+No stage of the base flow or of the release 1.1 ECO runs again.
+
+=====================  ==================================================================
+Step                   Action
+=====================  ==================================================================
+Placement              ``eco/place_spares.tcl`` places the groups and their tie cells
+                       on free sites and connects the tie nets; fill gives way only
+                       where a spare or tie cell stands, and the gaps beside them are
+                       filled again; every other cell keeps its place, size and
+                       orientation
+Routing                the tie nets, and the held nets over new cells, are routed with
+                       the held route of release 1.1 (``eco/route_held.sh``: attempts
+                       with DRT-1231 take-up, spacing rounds and the connectivity
+                       check), and every other wire is held
+Final                  the base flow's final and GDS scripts, which write the database,
+                       DEF, netlists and parasitics and change no cell or wire
+=====================  ==================================================================
+
+No repair runs. The nets of release 1.1 that change are those that the
+route takes up (the held nets over a flop, those in a violation of an
+attempt and those of the spacing rounds), and their timing is judged by
+the sign-off of release 1.2 beside release 1.1's figures (section 18.6).
+
+18.5 Metal-only changes
+-----------------------
+
+A later fix on the spares may change only wires, vias and the connections
+of existing cells: no cell is added, removed, moved or resized, fill
+included. The functional patch and repair of release 1.1 add and resize
+cells, so they do not serve. A metal-only fix maps the changed logic by
+hand or by script onto the spare types, takes free spares near the logic
+(``scripts/spare_find.tcl`` lists the nearest free spares of each type to
+given cells or a place, where a spare is free if no output has a load),
+moves their inputs from the tie net to the logic, and fixes slew and hold
+only with free BUFx2 spares. It is a script on a copy of the release 1.2
+database, its nets are routed with the held route, and its sign-off
+configuration keeps ``base_layers`` in its ``[frozen]`` table, which
+compares every cell and its place, fill too, with the start in the
+sign-off command's frozen check.
+
+18.6 Measured results
+---------------------
+
+Run R27 built a first placement of the spares on the release 1.1 database
+of run R26, and run R28 the placement of the release script, each from the
+placement on. Both are trials: releases 1.0 and 1.1 were not rebuilt. R28
+gave SIGNOFF PASS for ``tcon_pixel-spares`` and passed every own check. The
+figures below are the sign-off command's and the project's own checks' on
+their databases, beside those of release 1.1.
+
+=======================================  ==================  ======================  ======================  ======================
+Target                                   Limit               R26, release 1.1        R27                     R28
+=======================================  ==================  ======================  ======================  ======================
+Setup, ``clk`` at SS, func               941 ps              +33.7 ps slack          +23.2 ps slack          +33.3 ps slack
+Hold, shift, FF                          0 ps slack          +2.3 ps                 +0.8 ps                 +1.1 ps
+Hold, func, FF                           0 ps slack          +3.7 ps                 +3.6 ps                 +3.7 ps
+Routing, DRC, LVS, equivalence           clean, pass         pass                    pass                    pass
+Frozen placement, clock tree, logic      pass                \-                      pass                    pass
+Spare groups, spares, tie cells          \-                  \-                      36, 445, 82             39, 475, 88
+Worst distance to a whole group          25 um               \-                      24.06 um                24.11 um
+Nets routed again, with a changed wire   tie nets only       \-                      219, 212                224, 219
+Held nets under spare flops              \-                  \-                      48                      46
+``clk`` register skew at SS              94 ps               58.7 ps                 not run                 59.9 ps
+Clock tree slew, SS                      60 ps               51.7 ps                 not run                 51.7 ps
+Scan flush, 16 chains                    pass                pass                    not run                 pass
+Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      not run                 5 edges, SS and FF
+SLVT share                               32% or less         8.2%                    not run                 8.0%
+Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)
+Leakage, sign-off figure                 \-                  2.8931 mW               2.8932 mW               2.8932 mW
+=======================================  ==================  ======================  ======================  ======================
+
+The 475 spares and 88 tie cells of R28 leak 176 nW at TT (*tcon_pixel
+Spare Cells*), and their 3,358 stuck-at faults, 1.66% of all faults before
+collapsing, are untestable, so the fault coverage over all faults falls by
+that share and the test coverage does not change. The starting
+utilization stays 54.00%, and the sign-off utilization of the placed cells
+goes from 55.84% to 56.04%.
+
+The route takes up more nets than the tie nets, so the target of routing
+no other net is open (``signoff/pending``). In R27 the flop of a channel
+group took up the reset fan-out net on the worst setup path, which lost
+10.5 ps; with the nets near a limit kept off, R28's setup is within 0.4 ps
+of release 1.1's. The hold loss of 1.2 ps in the shift mode lies on a path
+that no route touched: the sign-off command counts the input delay of
+``scan_in[15]`` from another reference register in release 1.2 (0.9 ps
+earlier), and the capture clock is 0.4 ps later through the coupling of
+its held wires to new ones.

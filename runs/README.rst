@@ -10,7 +10,7 @@ tcon_pixel Runs
 ======
 
 Every run of the flow that decided something has a record in this folder.
-All runs were made on 2026-12-25 and 2026-12-26 with the ASAP7 kit at SS
+All runs were made from 2026-12-25 to 2026-12-27 with the ASAP7 kit at SS
 (0.63 V, 100 C), and the tree stage and global route also timed FF for hold.
 The runs are listed below. WNS and TNS are setup figures of the functional
 mode, and a dash means that the figure was not measured in that run.
@@ -44,6 +44,8 @@ R23     2026-12-26  ECO patch   route         \-        \-          \-         \
 R24     2026-12-26  ECO patch   sign-off      +35.7     0           +0.8       \-        7      28,341
 R25     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \-        0      28,339
 R26     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \-        0      28,339
+R27     2026-12-26  ECO patch   sign-off      +23.2     0           +0.8       \-        0      28,866
+R28     2026-12-27  ECO patch   sign-off      +33.3     0           +1.1       \-        0      28,902
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -89,6 +91,10 @@ from the route on; its figures are the sign-off command's and its cell
 count the SLVT script's. R26 is the release run of 1.1, a ``make signoff``
 from a clean clone of ``a6b251f`` into an empty build folder; release 1.0
 came out with R20's figures, and the row gives release 1.1's, equal to R25's.
+R27 and R28 are the spare-cell ECO of release 1.2 on R26's database of
+release 1.1, from the placement on; their figures are the sign-off
+command's, and their cell counts include the spares and tie cells (R28's
+from the SLVT script, R27's as release 1.1's 28,339 and its 527 new cells).
 
 2 Records
 =========
@@ -124,6 +130,8 @@ R23     ``R23_eco_spacing_trials.rst``               clock keep-clear placement,
 R24     ``R24_release_run_1_1.rst``                  release 1.1 OPEN: 13 corner spacings, record
 R25     ``R25_eco_closure_trial.rst``                closure loop: every ECO check passes
 R26     ``R26_release_run_1_1.rst``                  release 1.1: SIGNOFF PASS from an empty folder
+R27     ``R27_spares_trial.rst``                     spare flops kept off nets near a timing limit
+R28     ``R28_spares_trial.rst``                     release 1.2 trial: spares, own checks pass
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

@@ -35,11 +35,14 @@ output is unconnected"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# From the trial run R27: 445 spares and 79 tie cells in 36 groups; no
-# cell of release 1.1 is removed, resized or moved.
+# From run R28: 475 spares and 88 tie cells in 39 groups; no cell of
+# release 1.1 is removed, resized or moved. The route took the 88 tie
+# nets, 46 held nets under spare flops, 14 held nets in a violation of its
+# first attempt and the nets of its spacing rounds, 224 in all, which
+# bounds the nets whose wires differ (219 in R28).
 [[goal]]
 figure = "cells_added"
-max    = 524
+max    = 563
 
 [[goal]]
 figure = "cells_removed"
@@ -52,3 +55,7 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 224
