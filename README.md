@@ -63,7 +63,7 @@ Closed for release 1.0 (runs R19 and R20) and for release 1.1 (runs R25 and R26)
 
 Release 1.2 is open. Its trial R28 passed every own check and the sign-off command's checks on its database, but it has had no release run, a `make signoff` from a clean checkout into an empty build folder, so it is not signed off. One target stands in `signoff/pending`: the route should take up only the tie nets, and it takes up 136 held nets as well. The spare flops need sites free of held M2 wiring, and in the central channel none lies within 20 um of a group, while the 25 um rule needs a flop there; three placements missed it (runs R27 and R28). The nets taken up were kept off the paths within 100 ps of setup and 30 ps of hold, and R28's setup and hold stay within 0.4 and 1.2 ps of release 1.1's.
 
-The views of release 1.2 become the hand-off views: `make views` writes them from its database. The committed pin tables are those of release 1.1's views (run R25). Pins, order, places and budgets are those of release 1.0, and the headings differ only in the `clk` reference edge of the func budgets (354.9 ps at SS against 354.0 in release 1.0).
+The views of release 1.2 are the hand-off views: `make views` writes them from its database, and every views check passed on those of run R28 once the pin tables were taken from them (integration notes 11.2). Pins, order, places and budgets are those of release 1.0, and the table headings differ only in the `clk` reference edges (func 355.9 ps at SS, against 354.9 in release 1.1 and 354.0 in release 1.0).
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
