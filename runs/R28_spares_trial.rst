@@ -104,6 +104,14 @@ and rerouted wires beside them. The worst func hold path is release 1.1's
 (``u_ring_hub.desc_entries[131]`` to ``desc_entries[39]/SI``, +3.7 ps at
 FF). No cell of the ECO lies on any of these paths.
 
+The comparison of the timing models of release 1.2 with release 1.1's,
+made for the integration notes (section 8.6 gives the neighbours' pins),
+shows the nets taken up at two ports outside those interfaces: the
+clock-to-output of ``scan_out[5]`` is up to 21.2 ps later at SS, because its
+net ``net3836`` was routed again (9.9 to 14.0 fF), and the shift-mode setup
+of ``presetn`` against ``clk`` is up to 19.4 ps larger at FF, for a cause
+not found. Both are within their 4 ns budgets.
+
 The project's own checks passed after the changes of section 4:
 
 ::
