@@ -256,6 +256,30 @@ timing: $(BUILD)/4_place.odb
 clean:
 	rm -rf $(BUILD) $(TRIAL)
 
+# SRAM setup and hold times at FF carry the 10% derate of the typical
+# SRAM views in both modes; the probe runs the check on copies of the
+# constraints without the -cell_check lines and must see it fail.
+.PHONY: sram-check-time sram-check-time-probe
+sram-check-time: $(BUILD)/4_place.odb
+	status=0; for mode in func shift; do \
+	    SRAM_CHECK_DB=$< SRAM_CHECK_MODE=$$mode $(OPENROAD) -log $(BUILD)/4_place_sram_$$mode.log \
+	        scripts/sram_check_time.tcl || status=1; \
+	done; exit $$status
+
+sram-check-time-probe: $(BUILD)/4_place.odb
+	mkdir -p build/sram_probe
+	for mode in func shift; do grep -v -- '-cell_check' constraints/$$mode.sdc > build/sram_probe/$$mode.sdc; done
+	status=0; for mode in func shift; do \
+	    SRAM_CHECK_DB=$< SRAM_CHECK_MODE=$$mode SRAM_CHECK_SDC=build/sram_probe \
+	        $(OPENROAD) -log build/sram_probe/$$mode.log scripts/sram_check_time.tcl > build/sram_probe/$$mode.out 2>&1; \
+	    result=$$?; grep "^SRAM" build/sram_probe/$$mode.out; \
+	    if [ $$result -eq 0 ] || ! grep -q "^SRAM FAIL $$mode: .* library hold time" build/sram_probe/$$mode.out; then \
+	        echo "sram-check-time-probe: FAIL, the check did not fail in $$mode without -cell_check"; status=1; \
+	    fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "sram-check-time-probe: PASS, the check fails in both modes without -cell_check"; \
+	exit $$status
+
 # Floorplan, pin, macro, keep-out, layer and scan targets on the placed design
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) -log $(BUILD)/4_place_check.log scripts/check_floorplan.tcl
@@ -294,7 +318,7 @@ ci:
 	$(MAKE) -j3 function eco-function spares-function ci-flow
 
 .PHONY: ci-flow
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan sram-check-time sram-check-time-probe
 	signoff run signoff/tcon_pixel.toml --early $(BUILD)/4_place.odb --out build/signoff_early_place
 
 # ----------------------------------------------------------------------
@@ -321,7 +345,8 @@ clock-report: $(BUILD)/6_final.odb
 slvt-final: $(BUILD)/6_final.odb
 	SLVT_INPUT=$< $(OPENROAD) -log $(BUILD)/6_final_slvt.log scripts/slvt_share.tcl
 
-own-checks: four-state-netlist clock-report slvt-final check-floorplan scan-flush bank-latency
+own-checks: four-state-netlist clock-report slvt-final check-floorplan scan-flush bank-latency \
+            sram-check-time sram-check-time-probe
 
 # Release 1.0 from the committed files to GDS, release 1.1 as an ECO on
 # its database and release 1.2 as an ECO on that, each signed off by the

@@ -39,9 +39,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM views are typical only, so they carry twice the cell derate.
+# The SRAM views are typical only, so they carry a further 10%: their
+# delays are scaled by -cell_delay and their setup and hold times by
+# -cell_check, which raises both to 55 ps. A hold requirement is scaled by
+# the early check derate, so it is 1.10 as well.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # ----------------------------------------------------------------------
 # clk interfaces
