@@ -63,15 +63,17 @@ mark_pol[0] leaves six gates of their old cones without a load"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# From run R25: the patch adds 186 gates and 21 registers and its repair
-# 6 buffers; it removes the 6 dead gates of the two old cones; no kept cell
-# moves. The first route took the 333 nets whose pins changed, 182 held
-# nets over new cells, 7 held nets in a violation of its first attempt and
-# the nets of its spacing rounds, 630 in all; the repair's route took 21;
-# together they name 645 nets, which bounds the nets whose wires differ.
+# The patch adds 186 gates and 21 registers and removes the 6 dead gates
+# of the two old cones, whatever the layout under it. Its repair added 6 to
+# 8 buffers in runs R24 to R26, so 16 are allowed. The route takes the
+# nets whose pins changed, the held nets over new cells and those of its
+# spacing rounds, and its repair's route a few more; 624 to 678 nets had a
+# changed wire in runs R24 to R26. The release 1.0 layout under the patch
+# is new with every change to the constraints, so the bound is 10% over
+# the most seen.
 [[goal]]
 figure = "cells_added"
-max    = 213
+max    = 223
 
 [[goal]]
 figure = "cells_removed"
@@ -83,4 +85,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 645
+max    = 746

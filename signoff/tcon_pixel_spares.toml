@@ -35,14 +35,16 @@ output is unconnected"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# From run R28: 475 spares and 88 tie cells in 39 groups; no cell of
-# release 1.1 is removed, resized or moved. The route took the 88 tie
-# nets, 46 held nets under spare flops, 14 held nets in a violation of its
-# first attempt and the nets of its spacing rounds, 224 in all, which
-# bounds the nets whose wires differ (219 in R28).
+# The spares are 1.5% of the placed logic cells of release 1.1, ten a
+# group of the later rounds, and their tie cells (563 in run R28); no cell
+# of release 1.1 is removed, resized or moved. The route takes the tie
+# nets, the held nets under spare flops and those of its spacing rounds
+# (224 in run R28, 219 with a changed wire). Both counts follow the
+# placement of release 1.1, which is new with every change to the
+# constraints, so the bounds are 10% over run R28's.
 [[goal]]
 figure = "cells_added"
-max    = 563
+max    = 620
 
 [[goal]]
 figure = "cells_removed"
@@ -58,4 +60,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 224
+max    = 247
