@@ -79,6 +79,23 @@ if {![file exists $sdc]} {
   fail "$sdc not found"
 } else {
   read_sdc $sdc
+
+  # The kit's clock gate passes its rising edge only through a timing group
+  # without a condition, which the timer drops once SE is held at 1, so SE
+  # of each such gate is marked don't-care, as in the clock report, to give
+  # the write-data registers behind the gates a clock in the shift mode.
+  set open_gates {}
+  foreach gate_pin [get_pins -hierarchical */SE] {
+    if {[string match ICG* [get_property [get_cells -of_objects $gate_pin] ref_name]]
+        && [sta::pin_sim_logic_value $gate_pin] eq "1"} {
+      lappend open_gates $gate_pin
+    }
+  }
+  if {[llength $open_gates]} {
+    suppress_message STA 1521
+    set_logic_dc $open_gates
+  }
+
   set derated {}
   foreach pin $pins {
     foreach kind {hold setup} {
