@@ -112,7 +112,10 @@ transferred. The block holds up to 24 bytes, a 16-byte window and the 8-byte
 beat register. ``dsi_ready`` also falls while any storage flag of the pixel
 path holds the input (ring, line descriptors, frame memory read or write
 FIFO, a table write). A beat with ``dsi_sol`` or ``dsi_sof`` that arrives
-before the current line is complete is accepted and held, and ``dsi_ready``
+before the current line is complete is accepted and held (a ``dsi_sol``
+that starts a line beyond the frame height is dropped instead, and
+``dsi_ready`` stays up while the pad pixels of the line before it are
+sent), and ``dsi_ready``
 stays low while the rest of that line is padded. One more beat can be
 accepted in the cycle after such a beat, and it waits in the block until the
 new line starts. After an accepted ``dsi_sof`` it also
@@ -134,14 +137,16 @@ Input                                        Handling                           
 ``dsi_sol`` before the line's last beat      rest of the line padded with its last complete      ``SHORT_LINE``
                                              pixel (0 if none), partial pixel discarded, then
                                              the new line starts
-Beats after the line's last beat without     dropped (accepted, ``dsi_ready`` stays up) until    ``LONG_LINE`` or
-``dsi_sol``                                  the next ``dsi_sol`` or ``dsi_sof``                 ``UNMARKED_LINE``,
-                                                                                                 see below
-``dsi_sof`` before ``H`` lines               current line padded if partial, frame ends, the     ``SHORT_FRAME``, and
+Beats after the line's last beat without     dropped (accepted while the storage flags allow     ``LONG_LINE`` or
+``dsi_sol``                                  input, as in section 4.1) until the next            ``UNMARKED_LINE``,
+                                             ``dsi_sol`` or ``dsi_sof``                          see below
+``dsi_sof`` before line ``H`` has started    current line padded if partial, frame ends, the     ``SHORT_FRAME``, and
                                              frame written to memory is cut short                ``SHORT_LINE`` if
                                                                                                  padded
 Lines beyond ``H`` before the next           dropped                                             ``LONG_FRAME`` for
-``dsi_sof``                                                                                      each line
+``dsi_sof``                                                                                      each line, whatever
+                                                                                                 its length, and no
+                                                                                                 other bit
 Beats after a core reset, before             dropped (accepted)                                  none
 ``dsi_sof``
 ===========================================  ==================================================  ====================
@@ -151,6 +156,8 @@ The first dropped beat pulses ``LONG_LINE``. Each further whole line's worth
 of dropped beats (``3 x WIDTH8``) pulses ``UNMARKED_LINE`` once, so a line
 sent without its ``dsi_sol`` sets both bits and a line of 408 beats at a
 width of 1,080 sets ``LONG_LINE`` alone.
+A ``dsi_sof`` during line ``H``, the last line of the frame, pads that line
+and sets ``SHORT_LINE`` alone. The padded line completes the frame.
 A missing ``dsi_sof`` shows as ``LONG_FRAME`` for every line after line
 ``H``. Pad pixels are subject to the same storage flags as received pixels,
 so padding pauses, and nothing is lost, while the ring or a FIFO is full.
@@ -165,10 +172,11 @@ The block writes one 32-bit code word for every 4-pixel group (bit layout in
 *tcon_pixel Pixel Path Specification*, section 5) in raster order, ``2 x
 WIDTH8`` words a line (270 at 1,080 pixels). ``fm_wr_sof`` is 1 on the first
 word of every frame. The handshake is the ready/valid rule of section 4.1, and
-``fm_wr_data`` and ``fm_wr_sof`` are held while ``fm_wr_valid`` is 1 and
-``fm_wr_ready`` is 0. Every frame is written, whatever ``OD_EN``. A frame cut
-short at the input (``SHORT_FRAME``) ends early, and the next ``fm_wr_sof``
-begins the next frame. A core reset also ends the frame being written, and
+``fm_wr_valid``, ``fm_wr_data`` and ``fm_wr_sof`` are held while
+``fm_wr_valid`` is 1 and ``fm_wr_ready`` is 0, except in a core reset. Every
+frame is written, whatever ``OD_EN``. A frame cut short at the input
+(``SHORT_FRAME``) ends early, and the next ``fm_wr_sof`` begins the next
+frame. A core reset also ends the frame being written, and
 the next word written after it carries ``fm_wr_sof``. The block never reads
 a frame that was cut short.
 
@@ -312,17 +320,18 @@ T3         0 or 1    0            0           idle or next setup phase
 
 Each settings write marks the settings for copying. The APB side then copies
 ``CTRL``, ``GEOM`` and ``LINE_PERIOD`` to the core shadow in one handshake,
-which takes a few ``pclk`` cycles, and sends a new copy when a write came
-during the last one. The write itself does not wait. The core's input end
-takes the shadow at its next frame start and the scan takes that frame's copy
-with the frame's first line.
+and sends a new copy when a write came during the last one. The core shadow
+holds the new values at most six ``pclk`` and four ``clk`` cycles (64 ns)
+after the write completes, a copy in flight included. The write itself does
+not wait. The core's input end takes the shadow at its next frame start and
+the scan takes that frame's copy with the frame's first line.
 
 A ``STATUS`` read, a ``STATUS`` write and a table write need the core. The
 access phase holds ``apb_pready`` at 0 until the core has acknowledged through
-the synchronizers, normally three or four wait states for ``STATUS`` and
-more for a table write while pixels are in flight. A ``STATUS`` read returns
-the sticky bits as the core holds them at its acknowledge. The access with
-wait states is shown below.
+the synchronizers, three or four wait states for ``STATUS`` and three to
+five for a table write, outside the resets, whatever the traffic. A
+``STATUS`` read returns the sticky bits as the core holds them at its
+acknowledge. The access with wait states is shown below.
 
 =============  ========  ===========  ==========  ==========================================
 Cycle          psel      penable      pready      Event
@@ -387,19 +396,20 @@ below. "Order free" means that either order can occur and both are correct.
        ``apb_pready`` use the new one. For pairs in flight during the access
        the point of change is free, but it is never undone.
    * - Table write and frame start, both pending
-     - Order free. Both hold the input and each completes.
+     - Order free. Both hold the input and each completes, the table write
+       with at most five wait states (section 7.3).
    * - APB access while the core is in reset
      - ``CTRL``, ``GEOM`` and ``LINE_PERIOD`` work as usual, and their values
        are copied to the core after it leaves reset. A ``STATUS`` read or
        write or a table write that starts while the core is in reset
        completes with ``apb_pslverr`` = 1, no effect, and ``apb_prdata`` = 0.
    * - Core reset during a ``STATUS`` or table access
-     - The access completes with ``apb_pslverr`` = 1 if the core had not
-       acknowledged. A table write that had already reached the table in the
-       last few ``clk`` cycles before the reset also ends this way, so after
-       ``apb_pslverr`` the word is either old or new and must be written
-       again. An access that completes with ``apb_pslverr`` = 0 has taken
-       effect.
+     - The access completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0
+       if the core had not acknowledged. A table write that had already
+       reached the table in the last few ``clk`` cycles before the reset also
+       ends this way, so after ``apb_pslverr`` the word is either old or new
+       and must be written again. An access that completes with
+       ``apb_pslverr`` = 0 has taken effect.
    * - APB reset during a table write
      - The master is reset with the block. The word is either old or new.
    * - Settings write during a frame

@@ -466,10 +466,10 @@ start every effective period
 
 after the first. A last-of-frame line ends the frame. A first-of-frame
 descriptor at the head ends the current frame as well, so after a frame cut
-short at the input the next frame's first line can start at the next start
-time. Because the settings travel in the descriptors, lines of the old frame
-still in the ring are sent with the old settings, whatever has been written
-since.
+short at the input the next frame's first line starts as soon as the
+first-of-frame conditions above hold. Because the settings travel in the
+descriptors, lines of the old frame still in the ring are sent with the old
+settings, whatever has been written since.
 
 The scan decides on a descriptor view one cycle old and raises ``rd_req``
 for the first word in the cycle after a start. The first ``sd_valid`` beat
@@ -1027,8 +1027,8 @@ SLVT share                               32% or less         8.2%               
 Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)
 ``clk`` register skew at SS              94 ps               69.2 ps                 59.5 ps                 58.7 ps
 ``clk`` insertion at SS                  470 ps              410.3 ps                400.3 ps                399.8 ps
-Port skew, ``clk`` port registers, SS   47.1 ps             not recorded            not recorded            25.2 ps (R20: 24.8 ps)
-Port skew, ``pclk`` port registers, SS  500 ps              40.9 ps (R20: 40.4 ps)  41.1 ps                 40.9 ps
+Port-register skew, ``clk``, SS          47.1 ps             not recorded            not recorded            25.2 ps (R20: 24.8 ps)
+Port-register skew, ``pclk``, SS         500 ps              40.9 ps (R20: 40.4 ps)  41.1 ps                 40.9 ps
 Clock slew at register pins, TT          60 ps               54.1 ps                 42.7 ps                 42.7 ps
 Clock tree slew, SS, TT and FF           60 ps               58.8 ps                 51.0 ps                 51.7 ps
 =======================================  ==================  ======================  ======================  ======================

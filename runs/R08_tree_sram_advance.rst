@@ -2,9 +2,9 @@
    R08_tree_sram_advance.rst     SRAMs clocked ahead of their launch registers
    ----------------------------------------------------------------------
 
-===============================================
+==================================================
 tcon_pixel Run R08: Tree Stage, SRAM Clock Advance
-===============================================
+==================================================
 
 1 Run
 =====
