@@ -14,6 +14,21 @@ source flow/platform.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+
+# The chain inputs and scan_en are left free, as in the global-route
+# stage. The functional constraints hold them, and the shift hold of each
+# chain's first register moves with the route, so it is repaired here on
+# the extracted parasitics as well. Sign-off takes the reference register
+# of a chain input for each mode and corner, and this session one for the
+# functional mode over SS and FF. The two differed by 9.2 ps at FF for
+# scan_in[15], so the repair times the chain inputs 15 ps early.
+set chain_input_margin 15
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival pclk] -$chain_input_margin [get_ports {scan_in[0]}]
+for {set chain 1} {$chain < 16} {incr chain} {
+    set_input_delay {*}[at_mean_arrival clk] -$chain_input_margin [get_ports "scan_in\[$chain\]"]
+}
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
