@@ -280,6 +280,11 @@ sram-check-time-probe: $(BUILD)/4_place.odb
 	[ $$status -eq 0 ] && echo "sram-check-time-probe: PASS, the check fails in both modes without -cell_check"; \
 	exit $$status
 
+# SRAM clock advance over the launch registers (integration notes 4.3)
+.PHONY: sram-advance
+sram-advance: $(BUILD)/6_final.odb
+	BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/7_sram_advance.log scripts/sram_advance.tcl | grep '^ADVANCE'
+
 # Floorplan, pin, macro, keep-out, layer and scan targets on the placed design
 check-floorplan: $(BUILD)/4_place.odb
 	$(OPENROAD) -log $(BUILD)/4_place_check.log scripts/check_floorplan.tcl

@@ -51,41 +51,24 @@ section 8.6, at most 0.68 ps on the ``sd_`` and ``fm_`` arcs. In run R28 the
 functional ``clk`` reference is 355.9 ps at SS, 1.0 ps later than in
 release 1.1.
 
-Release 1.0 passes sign-off. It is run R20, a ``make signoff`` from a clean
-checkout into an empty build folder, which gave SIGNOFF PASS with 29 checks
-passed and every figure of run R19, a whole run of the current floorplan.
-The stage after detailed route of that flow repaired hold and slew and then
-routed the whole block again, with no violations left. The worst setup slack
-is 43.9 ps (functional mode, SS) and the worst hold slack 1.8 ps (shift
-mode, FF). Run R24 built it again with the same figures.
-
-Release 1.1 passes sign-off. Run R25 built the ECO on the release 1.0
-database of run R24, and on its database every check of the ``signoff``
-command and every own check passed. Run R26, a ``make signoff`` from a clean
-checkout of commit ``a6b251f`` into an empty build folder, rebuilt release
-1.0 and the ECO and gave SIGNOFF PASS for both, with R25's figures for 1.1.
-The worst setup slack is 33.7 ps (functional mode, SS) and the worst hold
-slack 2.3 ps (shift mode, FF), and routing and DRC find no violation. Runs
-R22 and R24, the earlier builds of the ECO, left corner spacings open, and
-run R22 also missed hold at FF.
-
-Release 1.2 passes sign-off on the database of run R28 (configuration
-``tcon_pixel-spares``). The first sign-off of that database failed only the
-goals check, whose limit of 524 added cells had been set from the trial run
-R27 and was below the 563 spare and tie cells of run R28. With the goals
-set from run R28 (563 cells added, 224 nets routed again) the second gave
-SIGNOFF PASS with 29 checks passed and the same figures. The worst setup
-slack is 33.3 ps (functional mode, SS) and the worst hold slack 1.05 ps
-(shift mode, FF), against 33.7 and 2.3 ps in release 1.1. The routing, DRC,
-LVS and frozen checks pass, the last of which compares every cell of
-release 1.1 with its place in run R28. The sign-off report of run R28 is
-not marked as a release run.
+Releases 1.0 (run R20), 1.1 (run R26) and 1.2 (run R28, a trial) gave
+SIGNOFF PASS under constraints that timed the SRAM inputs against the
+views' 50 ps of setup and hold, not the 55 ps of the 10% derate (section
+5.1), so none of them is signed off against the specification. Run R29
+rebuilt the releases with that derate. Its release 1.0 met every SRAM
+input's hold and failed the shift hold of chain 15 by 7.9 ps at FF, and its
+ECO of release 1.1 stopped in the closure loop. Run R30 repaired the chain
+inputs after the route and passed every timing item of the sign-off with
+release 1.0 alone (worst setup 5.3 ps at SS, worst hold 2.0 ps at FF). No
+release has been signed off since, and the figures of releases 1.1 and 1.2
+below are those of the earlier layout.
 
 Every measured figure below names its run. The hand-off views are those of
 release 1.2, written by the views script of ``make views`` from the final
-database of run R28 (section 11). The figures of sections 4.3 and 8.6, of
-the views checks and of the shift model comparison in section 11.3 were
-measured on that database and on those views. The other figures of
+database of run R28 (section 11). The figures of section 8.6, of the views
+checks and of the shift model comparison in section 11.3 were measured on
+that database and on those views, and those of section 4.3 on the release
+1.0 database of run R30. The other figures of
 release 1.1 were measured in run R25 and were not measured again for
 release 1.2. The pin tables of sections 7.5 and 8.4 are those of the R28
 views, whose pin rows equal those of the R25 views and whose headings give
@@ -314,9 +297,9 @@ The advance is internal to the block. It is held in the timing models, it
 does not move the reference edge, and the SRAM clock pins are left out of
 the register skew, so the chip level has nothing to balance for it.
 
-The advance was measured in run R28 with OpenSTA on the final database and
-its parasitics, in the functional mode at SS with the 5% OCV derate of the
-constraints. For each SRAM the launch registers
+The advance was measured in run R30 with ``scripts/sram_advance.tcl`` on
+the final database and its parasitics, in the functional mode at SS with
+the 5% OCV derate of the constraints. For each SRAM the launch registers
 are the ``clk`` registers whose outputs reach an SRAM input through logic
 alone, 61 for each table macro and 74 for each bank. The advance is the
 latest rising ``clk`` arrival at a launch register less that at the SRAM
@@ -325,55 +308,50 @@ figures are given below for each SRAM, with the earliest and the latest of
 its launch registers.
 
 ==================================================  ===========  ========  ======  =======================
-SRAM, run R28                                       Buffer in    SRAM pin  Launch  Advance, earliest /
+SRAM, run R30                                       Buffer in    SRAM pin  Launch  Advance, earliest /
                                                     (ps)         (ps)      regs    latest register (ps)
 ==================================================  ===========  ========  ======  =======================
-``g_lane[0].u_od_lane.g_color[0].u_table``          224.2        264.5     61      97.5 / 128.7
-``g_lane[0].u_od_lane.g_color[1].u_table``          195.8        235.4     61      132.6 / 157.8
-``g_lane[0].u_od_lane.g_color[2].u_table``          254.3        294.4     61      72.1 / 98.8
-``g_lane[1].u_od_lane.g_color[0].u_table``          223.9        264.9     61      96.4 / 128.3
-``g_lane[1].u_od_lane.g_color[1].u_table``          197.1        237.9     61      122.3 / 155.3
-``g_lane[1].u_od_lane.g_color[2].u_table``          254.3        293.7     61      64.1 / 99.5
-``u_ring_hub.g_group[0].u_group.g_bank[0].u_bank``  293.4        335.7     74      30.3 / 64.8
-``u_ring_hub.g_group[0].u_group.g_bank[1].u_bank``  293.9        335.8     74      30.2 / 65.3
-``u_ring_hub.g_group[0].u_group.g_bank[2].u_bank``  326.0        365.5     74      0.5 / 25.2
-``u_ring_hub.g_group[0].u_group.g_bank[3].u_bank``  192.1        232.6     74      133.5 / 158.2
-``u_ring_hub.g_group[1].u_group.g_bank[0].u_bank``  318.1        359.9     74      12.4 / 18.5
-``u_ring_hub.g_group[1].u_group.g_bank[1].u_bank``  320.1        362.4     74      9.9 / 17.7
-``u_ring_hub.g_group[1].u_group.g_bank[2].u_bank``  237.5        279.4     74      93.0 / 99.5
-``u_ring_hub.g_group[1].u_group.g_bank[3].u_bank``  238.5        281.0     74      91.4 / 97.9
-``u_ring_hub.g_group[2].u_group.g_bank[0].u_bank``  293.3        335.7     74      47.3 / 64.9
-``u_ring_hub.g_group[2].u_group.g_bank[1].u_bank``  293.8        335.7     74      47.4 / 63.1
-``u_ring_hub.g_group[2].u_group.g_bank[2].u_bank``  326.0        365.9     74      17.1 / 24.6
-``u_ring_hub.g_group[2].u_group.g_bank[3].u_bank``  192.4        233.0     74      150.0 / 157.5
-``u_ring_hub.g_group[3].u_group.g_bank[0].u_bank``  318.9        360.4     74      10.9 / 21.2
-``u_ring_hub.g_group[3].u_group.g_bank[1].u_bank``  319.8        362.0     74      9.2 / 19.5
-``u_ring_hub.g_group[3].u_group.g_bank[2].u_bank``  237.3        279.6     74      91.6 / 102.0
-``u_ring_hub.g_group[3].u_group.g_bank[3].u_bank``  238.5        280.9     74      90.4 / 100.7
+``g_lane[0].u_od_lane.g_color[0].u_table``          239.0        279.2     61      96.6 / 127.0
+``g_lane[0].u_od_lane.g_color[1].u_table``          210.7        250.3     61      131.7 / 155.9
+``g_lane[0].u_od_lane.g_color[2].u_table``          268.7        309.0     61      71.5 / 97.2
+``g_lane[1].u_od_lane.g_color[0].u_table``          238.7        278.9     61      96.9 / 127.3
+``g_lane[1].u_od_lane.g_color[1].u_table``          212.0        252.9     61      122.1 / 153.3
+``g_lane[1].u_od_lane.g_color[2].u_table``          268.7        308.2     61      63.5 / 98.0
+``u_ring_hub.g_group[0].u_group.g_bank[0].u_bank``  312.0        353.4     74      32.3 / 66.5
+``u_ring_hub.g_group[0].u_group.g_bank[1].u_bank``  313.0        354.5     74      31.2 / 65.8
+``u_ring_hub.g_group[0].u_group.g_bank[2].u_bank``  343.4        383.3     74      2.4 / 25.1
+``u_ring_hub.g_group[0].u_group.g_bank[3].u_bank``  207.1        247.4     74      138.3 / 161.0
+``u_ring_hub.g_group[1].u_group.g_bank[0].u_bank``  338.1        379.7     74      12.6 / 16.7
+``u_ring_hub.g_group[1].u_group.g_bank[1].u_bank``  338.9        380.7     74      11.6 / 17.9
+``u_ring_hub.g_group[1].u_group.g_bank[2].u_bank``  251.5        293.1     74      97.7 / 103.3
+``u_ring_hub.g_group[1].u_group.g_bank[3].u_bank``  252.4        294.6     74      97.4 / 101.8
+``u_ring_hub.g_group[2].u_group.g_bank[0].u_bank``  312.1        353.9     74      48.5 / 66.1
+``u_ring_hub.g_group[2].u_group.g_bank[1].u_bank``  312.9        354.5     74      47.8 / 62.5
+``u_ring_hub.g_group[2].u_group.g_bank[2].u_bank``  343.4        382.5     74      19.8 / 28.5
+``u_ring_hub.g_group[2].u_group.g_bank[3].u_bank``  207.4        248.0     74      154.3 / 163.0
+``u_ring_hub.g_group[3].u_group.g_bank[0].u_bank``  337.8        379.1     74      12.8 / 21.1
+``u_ring_hub.g_group[3].u_group.g_bank[1].u_bank``  338.9        380.8     74      11.1 / 19.4
+``u_ring_hub.g_group[3].u_group.g_bank[2].u_bank``  251.4        293.1     74      97.9 / 107.1
+``u_ring_hub.g_group[3].u_group.g_bank[3].u_bank``  252.4        294.5     74      96.9 / 105.7
 ==================================================  ===========  ========  ======  =======================
 
-In run R28 the ``clk`` registers are clocked at 341.2 to 401.1 ps (mean
-368.2 ps), and the buffer and its wire add 39.4 to 42.4 ps before the SRAM
+In run R30 the ``clk`` registers are clocked at 356.5 to 420.3 ps (mean
+384.5 ps), and the buffer and its wire add 39.1 to 42.2 ps before the SRAM
 pin. Against its earliest launch register the advance of an SRAM ranges
-from 0.5 ps (``u_ring_hub.g_group[0].u_group.g_bank[2]``) to 150.0 ps
+from 2.4 ps (``u_ring_hub.g_group[0].u_group.g_bank[2]``) to 154.3 ps
 (``u_ring_hub.g_group[2].u_group.g_bank[3]``), and against its latest from
-17.7 to 158.2 ps. The table macros are at least 64.1 ps ahead, but six banks
+16.7 to 163.0 ps. The table macros are at least 63.5 ps ahead, but six banks
 have less than 25 ps against their earliest register, and bank 2 of group 0
-has almost none. Without derates the range is 0.5 to 142.8 ps. The same
-measure gives -0.4 to 149.3 ps on the release 1.1 database of run R25, with
-the same bank at the low end, and no SRAM moved by more than 1.1 ps in
-release 1.2. The advance of 109.5 to 140.2 ps that the tree stage estimated
-in run R19, from one register arrival and 40 ps for each buffer, does not
-hold for the routed block.
+has almost none. Without derates the range is 2.2 to 147.0 ps.
 
 The advance therefore does not by itself cover the hold at the SRAM inputs.
 That hold is judged by the sign-off's hold analysis, which times the SRAM
-input pins with every other endpoint, with the 8 ps hold uncertainty and
-the derates of the constraints. In the sign-off of run R28 hold is met at
-every corner in both modes, with worst slacks at FF of 3.7 ps in the
-functional mode and 1.05 ps in the shift mode, and the worst SRAM input in
-the functional hold report at FF has 4.6 ps (``wd_in[7]`` of
-``u_ring_hub.g_group[0].u_group.g_bank[0]``). The sign-off counts paths
+input pins with every other endpoint, with the 8 ps hold uncertainty, the
+derates of the constraints and the SRAM hold time of 55 ps (the views' 50 ps
+and the 10% derate). In the sign-off of run R30 hold is met at every corner
+in both modes, with a worst slack of 2.0 ps at FF in both, at the address
+input ``addr_in[2]`` of ``u_ring_hub.g_group[2].u_group.g_bank[1]`` from
+``u_ring_hub.g_group[2].u_group.bank_addr[10]``. The sign-off counts paths
 through the SRAMs as estimates, since the macro models are typical only.
 
 5 Port timing
@@ -407,7 +385,7 @@ against the reference edges of the shift mode, and the resets are bounded to
 
 The block's own analysis drives every input with a ``BUFx4_ASAP7_75t_R``
 and loads every output with 10 fF, with 5% OCV derates and a further 10% on
-the SRAM macros.
+the delays and on the setup and hold times of the SRAM macros.
 
 5.2 Reading a budget
 --------------------
@@ -972,8 +950,9 @@ be used. The following figures are estimates for that reason.
 * The power of the 22 macros, 57 mW of the total above, and with it the
   static drop of section 10.2.
 * Every timing figure on a path through an SRAM. The SRAM views are read at
-  every corner with a further 10% derate, which covers the SRAM paths inside
-  the block and the hold at the SRAM inputs.
+  every corner with a further 10% on their delays and on their setup and
+  hold times (55 ps against the views' 50 ps), which covers the SRAM paths
+  inside the block and the hold at the SRAM inputs.
 
 No data path from a port reaches an SRAM without a register between them in
 the final database of run R25. The data inputs are every input but ``clk``,

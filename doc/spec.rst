@@ -516,10 +516,10 @@ Clock      Port         Functional        Shift         Uncertainty
 =========  ===========  ================  ============  ================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV
-derates and a further 10% derate on the SRAM macros, whose Liberty views are
-typical only. Figures that rest on those views are estimates. The logic is
-pipelined to about 12 levels of simple gates, or one 8 x 5 multiply and an
-add, between registers. A signal that travels more than about 120 um gets a
+derates and a further 10% on the delays and on the setup and hold times of
+the SRAM macros, whose Liberty views are typical only. Figures that rest on
+those views are estimates. The logic is pipelined to about 12 levels of
+simple gates, or one 8 x 5 multiply and an add, between registers. A signal that travels more than about 120 um gets a
 register stage, except the ``ring_ok`` loop of section 3.3.
 
 Every crossing between the domains is a request and acknowledge handshake
@@ -1008,7 +1008,11 @@ R26, the release run of 1.1, is a ``make signoff`` from a clean checkout of
 one commit into an empty build folder. It gave SIGNOFF PASS for both
 releases with exactly R25's figures for 1.1, so the last column stands for
 both runs. The figures below are the sign-off command's and the project's
-own checks' on their databases.
+own checks' on their databases. All these runs timed the SRAM inputs
+against the views' 50 ps (section 9). Run R29, the first release run with
+the 10% on the SRAM setup and hold times, stopped the ECO in its closure
+loop, because the hold of chain 15 in release 1.0 under it failed and the
+ECO's repair may change only the cells on the ECO's nets.
 
 =======================================  ==================  ======================  ======================  ======================
 Target                                   Limit               R22                     R24                     R25 and R26
@@ -1198,7 +1202,9 @@ of run R26, and run R28 the placement of the release script, each from the
 placement on. Both are trials: releases 1.0 and 1.1 were not rebuilt. R28
 gave SIGNOFF PASS for ``tcon_pixel-spares`` and passed every own check. The
 figures below are the sign-off command's and the project's own checks' on
-their databases, beside those of release 1.1.
+their databases, beside those of release 1.1. Both runs timed the SRAM
+inputs against the views' 50 ps (section 9), and release 1.2 has not been
+built with the 10% on the SRAM setup and hold times.
 
 =======================================  ==================  ======================  ======================  ======================
 Target                                   Limit               R26, release 1.1        R27                     R28
