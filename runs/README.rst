@@ -46,6 +46,8 @@ R25     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \
 R26     2026-12-26  ECO patch   sign-off      +33.7     0           +2.3       \-        0      28,339
 R27     2026-12-26  ECO patch   sign-off      +23.2     0           +0.8       \-        0      28,866
 R28     2026-12-27  ECO patch   sign-off      +33.3     0           +1.1       \-        0      28,902
+R29     2026-12-27  ba5fe92     sign-off      +5.2      0           -7.9       0         0      28,211
+R30     2026-12-27  ba5fe92     sign-off      +5.3      0           +2.0       0         0      28,216
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -95,6 +97,12 @@ R27 and R28 are the spare-cell ECO of release 1.2 on R26's database of
 release 1.1, from the placement on; their figures are the sign-off
 command's, and their cell counts include the spares and tie cells (R28's
 from the SLVT script, R27's as release 1.1's 28,339 and its 527 new cells).
+R29 is a ``make signoff`` from a clean clone of ``c039d9c`` into an empty
+build folder, the first with the SRAM setup and hold times derated; its row
+gives release 1.0, the ECO of release 1.1 stopped in its closure loop and
+release 1.2 was not built. R30 repeats release 1.0 from R29's routed
+database with the repair stage of ``8985e4f``. The figures of both are the
+sign-off command's and their cell counts its placed cells.
 
 2 Records
 =========
@@ -132,6 +140,8 @@ R25     ``R25_eco_closure_trial.rst``                closure loop: every ECO che
 R26     ``R26_release_run_1_1.rst``                  release 1.1: SIGNOFF PASS from an empty folder
 R27     ``R27_spares_trial.rst``                     spare flops kept off nets near a timing limit
 R28     ``R28_spares_trial.rst``                     release 1.2 trial: spares, own checks pass
+R29     ``R29_release_run_sram_derate.rst``          SRAM check derate: chain 15 hold, ECO stopped
+R30     ``R30_chain_input_repair.rst``               chain inputs repaired after the route
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

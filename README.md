@@ -4,66 +4,52 @@
 
 ![Routed layout of release 1.2, run R28, with the spare groups marked](runs/tcon_pixel_1_2_route.png)
 
-Release 1.0, commit `5a44998`, **passes sign-off**. Run R20, a `make signoff` from a clean checkout of that commit into an empty build folder, gave SIGNOFF PASS (29 checks passed, the `lock` check among them) and every own check passed (`runs/R20_release_run.rst`).
+The constraints of both modes now derate the setup and hold times of the SRAM macros by 10%, as specification section 9 requires, beside their delays. Up to commit `ecbb0cb` they derated the delays alone, so the SRAM inputs were timed against the typical views' 50 ps instead of 55 ps. Releases 1.0 (commit `5a44998`, run R20) and 1.1 (commit `a6b251f`, run R26), and the trial R28 of release 1.2, gave SIGNOFF PASS under those constraints and are **not signed off** against the specification as it stands. Their records remain in `runs/`.
 
-Release 1.1, commit `a6b251f`, adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17) and **passes sign-off**. Run R26, a `make signoff` from a clean checkout of that commit into an empty build folder, rebuilt release 1.0 (SIGNOFF PASS, R20's figures), built the ECO on it and gave SIGNOFF PASS for `tcon_pixel-pol_inv` (29 checks passed, `lock` not applicable in a checkout without the locked files). Every own check passed on both databases, and every views check passed (`runs/R26_release_run_1_1.rst`). Its figures equal those of run R25, which first built this ECO and recorded them.
+Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). Release 1.2 adds 475 spare cells in 39 groups (run R28), with their tie cells, to the base layers of release 1.1, so that a later fix can be made in the metal layers alone (`eco/place_spares.tcl`, specification section 18).
 
-Release 1.2 adds 475 spare cells in 39 groups, with 88 tie cells, to the base layers of release 1.1, so that a later fix can be made in the metal layers alone (`eco/place_spares.tcl`, specification section 18). It is built and checked but **not yet signed off by a release run**. Its trial run R28, on the release 1.1 database of run R26, passed every own check, the spare-distance check included, and gave SIGNOFF PASS for `tcon_pixel-spares` (29 checks passed, `lock` not applicable outside the working checkout) (`runs/R28_spares_trial.rst`). A `make signoff` of all three releases from a clean checkout into an empty build folder has not been run for it. One target is open: the route takes up 136 held nets beside the 88 tie nets (`signoff/pending`).
+Run R29, a `make signoff` of all three releases from a clean checkout of `c039d9c` with the mended constraints, gave **SIGNOFF FAIL** for release 1.0 (`runs/R29_release_run_sram_derate.rst`). Every SRAM input meets its hold with the 55 ps requirement at every corner in both modes (worst +0.3 ps at FF), but the shift hold from `scan_in[15]` to the first register of chain 15 misses by 7.9 ps at FF and 4.1 ps at TT, and the `record` check failed on setup (+5.2 ps against the recorded +43.9 ps). The ECO of release 1.1 stopped in its closure loop, whose repair may change only the cells on the ECO's own nets, so the miss of chain 15 stayed and release 1.2 was not built. The own clock report also fails on release 1.0 (below).
+
+Run R30 repeated release 1.0 from the repair stage after the detailed route, which now repairs the chain inputs as well (`flow/eco.tcl`). It passes every timing item of the sign-off at every corner in both modes (setup +5.3 ps at SS, hold +2.0 ps at FF) and fails only `record`, whose setup figure still held release 1.0 of run R20 (`runs/R30_chain_input_repair.rst`). The own clock report fails on the slew at the input of the clock tree's centre buffer (67.6 ps against 60 ps at SS), as in R29 (`signoff/pending`). No release run has been made with it, so no release is signed off now.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run that gave it. R26 is the release run of 1.1, which rebuilt release 1.0 with R20's figures. R28 is the trial of release 1.2 on R26's release 1.1 database. Run records are in `runs/`.
+The table gives each target of the specification against the measured figure and the run that gave it, for release 1.0 with the mended constraints. R29 is the release run of `c039d9c`, R30 its release 1.0 again from the repair after the detailed route with the chain inputs repaired (`8985e4f`). Releases 1.1 and 1.2 have no figures with these constraints yet. Run records are in `runs/`.
 
-| Target | Specification | R20, release 1.0 (`5a44998`) | R26, release 1.1 (`a6b251f`) | R28, release 1.2 (trial) |
-|---|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS (29 passed with `lock`; 28 and `lock` N/A in a checkout without the locked files) | PASS (29 passed, `lock` N/A in a checkout without the locked files) | PASS on the trial's database (29 passed, `lock` N/A); no release run yet |
-| Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes | passes; gate simulation passes |
-| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV | +43.9 ps | +33.7 ps | +33.3 ps |
-| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty | +1.8 ps (shift, FF) | +2.3 ps (shift, FF); +3.7 ps (func, FF) | +1.1 ps (shift, FF); +3.7 ps (func, FF) |
-| Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 | 540 and 405 |
-| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
-| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,132 placed | 25,307 synthesized; 28,339 placed | 25,307 synthesized; 28,339 placed, with 475 spares and 88 tie cells |
-| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same (frozen) | the same (frozen) |
-| Starting utilization | 54% | 54.00% | the same (frozen) | the same (frozen); 56.04% of the core placed, against 55.84% in 1.1 (sign-off figure) |
-| SLVT share | <= 32% of cells | 8.0% | 8.2% | 8.0% |
-| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | 1.83% on the worse rail (VSS) | 1.83% on the worse rail (VSS) |
-| Power at full rate, by part | about 97 mW planned | 65.1 mW (R19 database, integration notes 10.3) | 65.1 mW (R25's database, integration notes 10.3; R26's database is the same) | not measured again; the spares leak 176 nW at TT |
-| Slew, capacitance | within the kit's limits | passes, worst 0.287 ns | passes, worst 0.275 ns at TT | passes, worst 0.285 ns at TT |
-| Clock slew at registers, TT | <= 60 ps | 41.6 ps | 42.7 ps | 42.8 ps |
-| Port-register skew, `clk` port registers (sign-off item `port_skew/func/SS/clk`: largest offset of a port register's clock latency from the mean of all `clk` registers) | <= 47.1 ps | 24.8 ps, 0 of 230 over | 25.2 ps, 0 of 230 over | 25.4 ps, 0 of 230 over |
-| Port-register skew, `pclk` port registers (the sign-off figure `port_skew`, the largest item, which is `pclk`'s) | <= 500 ps | 40.4 ps | 40.9 ps | 41.0 ps |
-| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 57.9 ps, 340.5 to 398.3 ps | 58.7 ps, 341.1 to 399.8 ps | 59.9 ps, 341.2 to 401.1 ps |
-| Clock tree slew, own clock report | <= 60 ps at every tree pin | 50.8 ps worst at SS | 51.7 ps worst (`clk`, SS) | 51.7 ps worst (`clk`, SS) |
-| DRC, LVS | clean | pass | pass | pass |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass | pass: 30 of 30 and 19 of 20; 100% lines, 99.4% branches | pass, as for 1.1 |
+| Target | Specification | R29, release 1.0 (`c039d9c`) | R30, release 1.0 (trial) |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | FAIL: `slack` (hold, below) and `record` (setup moved by 38.7 ps); 26 passed | FAIL: `record` alone (setup moved by 38.6 ps); 27 passed. A second sign-off with `--record` passed the same 27 checks and renewed the record of release 1.0 |
+| Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
+| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV, SRAM setup time 55 ps | +5.2 ps | +5.3 ps |
+| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty, SRAM hold time 55 ps | -7.9 ps (shift, FF) and -4.1 ps (shift, TT), `scan_in[15]` to the first register of chain 15; SRAM inputs +0.3 ps (FF) | +2.0 ps (FF, both modes, an SRAM address input) |
+| SRAM setup and hold times in the constraints | 10% over the views' 50 ps | 55 ps, `sram-check-time` passes in both modes | 55 ps, `sram-check-time` passes in both modes |
+| Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 |
+| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
+| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,211 placed | 24,934 synthesized; 28,216 placed |
+| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same |
+| Starting utilization | 54% | 54.00% | the same |
+| SLVT share | <= 32% of cells | 8.0% | 8.0% |
+| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | VDD 1.56%, VSS 1.83% |
+| Slew, capacitance | within the kit's limits | passes | passes, worst 0.275 ns at FF |
+| Clock slew at registers, TT | <= 60 ps | 39.7 ps | 39.8 ps |
+| Port-register skew, `clk` port registers (sign-off item `port_skew/func/SS/clk`) | <= 47.1 ps | 27.5 ps, 0 of 230 over | 26.5 ps, 0 of 230 over |
+| Port-register skew, `pclk` port registers | <= 500 ps | 40.5 ps | 40.3 ps |
+| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 66.5 ps, 355.1 to 421.6 ps | 63.8 ps, 356.5 to 420.3 ps |
+| Clock tree slew, own clock report | <= 60 ps at every tree pin | **65.7 ps** at `clock_centre/A` (SS), a miss | **67.6 ps** at `clock_centre/A` (SS), a miss |
+| DRC, LVS | clean | pass | pass |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass: 100% of mutants, 100% lines, 99.4% branches | pass |
 
-The power by part is the specification's fixed estimates for the 22 macros (57 mW) and the logic and clock network from `report_power` at TT on the workload's activity. The `signoff` power figure (130.9 mW for R20) also counts the placeholder energies of the SRAM views (65.7 mW), which carry no real power (integration notes 10.4). The static drop was judged at that higher figure, so the drop result stands.
+The `signoff` power figure (130.9 mW in both runs) counts the placeholder energies of the SRAM views, which carry no real power (integration notes 10.4); power by part was not measured again.
 
-The figures of the two ECOs are given below, from the sign-off command's `goals` figures and the flow's logs. Release 1.1 is the functional ECO on release 1.0, release 1.2 the spare cells on release 1.1.
-
-| ECO figure | R26, release 1.1 |
-|---|---|
-| Registers changed, added, removed | 2, 21, 0 (functional patch of the two synthesized netlists) |
-| Cells added, removed, moved | 213 added (207 of the patch, 6 of the repair), 6 removed, 0 moved |
-| Nets routed again | 624 with a changed wire (the routes named 645: 333 whose pins changed, 182 kept nets over new cells, 7 in a violation, the nets of the spacing rounds, 21 of the repair's route, with overlaps) |
-| Clock nets routed again | leaves that the new registers joined, and one `pclk` net that a spacing round took up |
-| Run time | 55 min from the ECO's synthesis to its GDS, against 1 h 47 min to GDS for the whole flow of release 1.0 in the same run; the ECO shared the machine with release 1.0's sign-off |
-
-| ECO figure | R28, release 1.2 (trial) |
-|---|---|
-| Spares, tie cells, groups | 475 spares of ten types and 88 tie cells in 39 groups; every logic cell within 24.1 um of a whole group (rule 25 um) |
-| Cells added, removed, resized, moved | 563 added, 0, 0, 0 |
-| Nets routed again | 224 named by the route, 219 with a changed wire: 88 tie nets, 46 held nets under spare flops, 14 in a violation of the first attempt, the nets of the spacing rounds |
-| Clock nets routed again | none |
-| Run time | 2 min to place, 58 min to route, 1 min to the final database and GDS |
+Releases 1.0 (R20), 1.1 (R26) and the trial of 1.2 (R28) under the earlier constraints are given in their run records, with the figures of the two ECOs.
 
 ## Status
 
-Closed for release 1.0 (runs R19 and R20) and for release 1.1 (runs R25 and R26): every target of the specification.
+Open. No release is signed off against the specification as it now stands. The next step is a `make signoff` of all three releases from a clean checkout with the repair stage of run R30. `runs/signoff.csv` holds R30's figures for release 1.0 and those of runs R26 and R28 for releases 1.1 and 1.2, so that run's `record` check of releases 1.1 and 1.2 will compare a new layout with the old figures.
 
-Release 1.2 is open. Its trial R28 passed every own check and the sign-off command's checks on its database, but it has had no release run, a `make signoff` from a clean checkout into an empty build folder, so it is not signed off. One target stands in `signoff/pending`: the route should take up only the tie nets, and it takes up 136 held nets as well. The spare flops need sites free of held M2 wiring, and in the central channel none lies within 20 um of a group, while the 25 um rule needs a flop there; three placements missed it (runs R27 and R28). The nets taken up were kept off the paths within 100 ps of setup and 30 ps of hold, and R28's setup and hold stay within 0.4 and 1.2 ps of release 1.1's.
+One target stands in `signoff/pending`: the route of release 1.2 should take up only the tie nets, and in run R28 it took up 136 held nets as well. The spare flops need sites free of held M2 wiring, and in the central channel none lies within 20 um of a group, while the 25 um rule needs a flop there; three placements missed it (runs R27 and R28).
 
-The views of release 1.2 are the hand-off views: `make views` writes them from its database, and every views check passed on those of run R28 once the pin tables were taken from them (integration notes 11.2). Pins, order, places and budgets are those of release 1.0, and the table headings differ only in the `clk` reference edges (func 355.9 ps at SS, against 354.9 in release 1.1 and 354.0 in release 1.0).
+The views of run R28 are the last that passed every views check (integration notes 11.2). The layout has changed since, so the committed pin tables, whose headings give the reference latencies of the layout they were taken from, will differ from the views of the next release run in those headings, and its views check will fail until they are taken from it.
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
@@ -71,7 +57,7 @@ RTL freeze: the RTL of release 1.0 is frozen at commit `ba5fe92` and is in the l
 
 ## Tools
 
-The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS is a sign-off), Yosys with `read_slang` and `yosys-abc`, SBY, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout (and `$PYTHON_EXE` with its module), Python 3 and GNU make, and the ORFS ASAP7 platform in `$FLOW_HOME`. The project's own checks (scan flush, four-state reset, bank latency, clock report, SLVT share, floorplan check) run from `make signoff`; none of them repeats a check that `signoff` makes.
+The project needs, on the PATH: `signoff` (the sign-off command; only its SIGNOFF PASS is a sign-off), Yosys with `read_slang` and `yosys-abc`, SBY, OpenROAD with OpenSTA, Verilator, Icarus Verilog, KLayout (and `$PYTHON_EXE` with its module), Python 3 and GNU make, and the ORFS ASAP7 platform in `$FLOW_HOME`. The project's own checks (scan flush, four-state reset, bank latency, clock report, SLVT share, floorplan check, SRAM check times) run from `make signoff`; none of them repeats a check that `signoff` makes.
 
 ## Use
 
@@ -79,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model and lane tests, the four-state reset simulation, the scan mutant's equivalence proof, the same tests and the release 1.0 bench on the patched sources of release 1.1, `signoff run --only lock,design,bench,mutants,coverage` for the three releases, the flow through placement with the floorplan check, and `signoff run --early` on the placed database.
+It runs the model and lane tests, the four-state reset simulation, the scan mutant's equivalence proof, the same tests and the release 1.0 bench on the patched sources of release 1.1, `signoff run --only lock,design,bench,mutants,coverage` for the three releases, the flow through placement with the floorplan check and the SRAM check-time check with its probe, and `signoff run --early` on the placed database.
 
 The whole flow, the hand-off views and sign-off:
 
@@ -88,6 +74,7 @@ The whole flow, the hand-off views and sign-off:
     make signoff-1.1      # releases 1.0 and 1.1, with their own checks
     make views            # views of release 1.2: GDS, abstract LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, pin order
     make spares-table     # doc/spare_table.rst from the release 1.2 database
+    make sram-advance     # SRAM clock advance over the launch registers (integration notes 4.3)
 
 A later metal-only fix finds its spares with `scripts/spare_find.tcl` (specification 18.5): `SPARE_DB=build/eco/spares/6_final.odb SPARE_CELLS='cell ...'` or `SPARE_AT='x y'`, run with `openroad -exit -no_init`.
 
