@@ -104,8 +104,10 @@ one pin:
 The pin is the input of the centre buffer of the ``clk`` tree, at the end
 of the 81 um net from the root buffer beside the pin. Run R28 read 51.7 ps
 there, and R29's release 1.0 reads 65.7 ps. The extraction gives that net
-13.9 fF and 2.56 kOhm. Its cause has not been found, and the miss stands in
-``signoff/pending``.
+13.9 fF and 2.56 kOhm, because 13.4 um of its route lie on M2 and 24.8 um
+on M3, in R29 and R30 alike and from the detailed route on, although the
+flow gives clock nets M4 to M7. Why the router took the lower layers for
+this net has not been found, and the miss stands in ``signoff/pending``.
 
 5 Not checked
 =============
