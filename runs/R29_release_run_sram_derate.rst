@@ -139,9 +139,21 @@ stopped:
 
 The repair of the ECO may change only the cells on the ECO's nets, so the
 hold of chain 15, which no ECO net touches, stays as release 1.0 left it.
-The repair session of the second pass ended with an error. Its log was
-replaced by two later attempts that ``make`` started for the own checks and
-the views of release 1.1, and was not read. Release 1.1 has no final database in this run, and
+The repair session of the second pass ended with an error, which the
+attempt that ``make`` started again for the views of release 1.1 repeated:
+
+::
+
+    final |  ...  |   -1.623 |    -8191.6 |       -3.8 |      7 | g_lane\[1\].u_od_lane.g_color\[0\].u_table.u_macro/addr_in[5]
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_38963_/Y' and net '_20226_' at grid (224295, 62985): found route to 1 pins, expected 4
+
+The repair found the global route of net ``_20226_`` reaching one of its
+four pins and stopped. Why that net's route was incomplete in the second
+pass was not traced. On the ECO's own extraction the table-macro path of
+release 1.0's worst setup was 1.6 ps short, and the repair, which may not
+change cells off the ECO's nets, could not mend it either. Release 1.1 has no final database in this run, and
 release 1.2 was not built, so neither was signed off and no views were
 written.
 
