@@ -1011,8 +1011,9 @@ both runs. The figures below are the sign-off command's and the project's
 own checks' on their databases. All these runs timed the SRAM inputs
 against the views' 50 ps (section 9). Run R29, the first release run with
 the 10% on the SRAM setup and hold times, stopped the ECO in its closure
-loop, because the hold of chain 15 in release 1.0 under it failed and the
-ECO's repair may change only the cells on the ECO's nets.
+loop on a repair error, with the hold of chain 15 in release 1.0 under it
+failed and a table-macro setup path 1.6 ps short, which the ECO's repair
+may not mend since it changes only the cells on the ECO's nets.
 
 =======================================  ==================  ======================  ======================  ======================
 Target                                   Limit               R22                     R24                     R25 and R26

@@ -8,7 +8,7 @@ The constraints of both modes now derate the setup and hold times of the SRAM ma
 
 Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). Release 1.2 adds 475 spare cells in 39 groups (run R28), with their tie cells, to the base layers of release 1.1, so that a later fix can be made in the metal layers alone (`eco/place_spares.tcl`, specification section 18).
 
-Run R29, a `make signoff` of all three releases from a clean checkout of `c039d9c` with the mended constraints, gave **SIGNOFF FAIL** for release 1.0 (`runs/R29_release_run_sram_derate.rst`). Every SRAM input meets its hold with the 55 ps requirement at every corner in both modes (worst +0.3 ps at FF), but the shift hold from `scan_in[15]` to the first register of chain 15 misses by 7.9 ps at FF and 4.1 ps at TT, and the `record` check failed on setup (+5.2 ps against the recorded +43.9 ps). The ECO of release 1.1 stopped in its closure loop, whose repair may change only the cells on the ECO's own nets, so the miss of chain 15 stayed and release 1.2 was not built. The own clock report also fails on release 1.0 (below).
+Run R29, a `make signoff` of all three releases from a clean checkout of `c039d9c` with the mended constraints, gave **SIGNOFF FAIL** for release 1.0 (`runs/R29_release_run_sram_derate.rst`). Every SRAM input meets its hold with the 55 ps requirement at every corner in both modes (worst +0.3 ps at FF), but the shift hold from `scan_in[15]` to the first register of chain 15 misses by 7.9 ps at FF and 4.1 ps at TT, and the `record` check failed on setup (+5.2 ps against the recorded +43.9 ps). The ECO of release 1.1 stopped in its closure loop on a repair error (RSZ-0074), with the miss of chain 15 and a table-macro setup path 1.6 ps short on its own extraction, neither of which its repair may mend since it changes only the cells on the ECO's nets, so release 1.2 was not built. The own clock report also fails on release 1.0 (below).
 
 Run R30 repeated release 1.0 from the repair stage after the detailed route, which now repairs the chain inputs as well (`flow/eco.tcl`). It passes every timing item of the sign-off at every corner in both modes (setup +5.3 ps at SS, hold +2.0 ps at FF) and fails only `record`, whose setup figure still held release 1.0 of run R20 (`runs/R30_chain_input_repair.rst`). The own clock report fails on the slew at the input of the clock tree's centre buffer (67.6 ps against 60 ps at SS), as in R29 (`signoff/pending`). No release run has been made with it, so no release is signed off now.
 
