@@ -170,7 +170,7 @@ Release 1.0 repair and second route         11:11       1 h 12 min
 Release 1.0 GDS                             11:12       2 h 25 min in all
 Release 1.0 sign-off ended                  11:33       21 min
 ECO of release 1.1, closure loop stopped    12:55       1 h 43 min
-``make signoff`` ended, status 2            13:31       4 h 44 min in all
+``make signoff`` ended, status 2            13:30       4 h 43 min in all
 ==========================================  ==========  ==================
 
 ``make`` started the ECO of release 1.1 again for its own checks and for the
