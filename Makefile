@@ -184,7 +184,7 @@ $(BUILD)/6_droute.odb: $(BUILD)/6_droute.stamp $(BUILD)/6_groute.odb
 # Hold repair on the routed block
 # ----------------------------------------------------------------------
 
-ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/off_macros.tcl $(ASAP7)/rcx_patterns.rules \
+ECO_INPUTS := flow/eco_extract.tcl flow/eco.tcl flow/clock_guides.tcl flow/off_macros.tcl $(ASAP7)/rcx_patterns.rules \
               $(PLATFORM_INPUTS) $(FUNC_INPUTS) env:THREADS env:ROUTE_THREADS
 
 eco: $(BUILD)/6_eco.odb

@@ -47,16 +47,28 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------
 
-# With every hold, slew and capacitance check met on the extracted
-# parasitics the database is kept as routed, since the repair below routes
-# the whole block again.
+# With setup met by its margin, every hold, slew and capacitance check met
+# on the extracted parasitics, and the clock trunk's guides on M4 to M7
+# (flow/clock_guides.tcl), the database is kept as routed, since the
+# repair below routes the whole block again.
+#
+# Setup is repaired here to a margin of 20 ps at SS. With the SRAM setup
+# time at 55 ps, run R30 left +5.3 ps on a table-macro address path after
+# the global-route stage's 5 ps margin, and the closure loop of release
+# 1.1 saw that path 1.6 ps short on its own extraction, where it may not
+# change the path's cells.
+source flow/clock_guides.tcl
+set setup_margin 20
 proc electrical_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-set hold_slack [sta::worst_slack_cmd min]
-set electrical [electrical_misses]
-puts [format "eco: worst hold %.1f ps, %d slew or capacitance misses" [expr {$hold_slack * 1e12}] $electrical]
-if {$hold_slack >= 0 && $electrical == 0} {
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+set electrical  [electrical_misses]
+set low_trunk   [clock_guides_count [ord::get_db_block]]
+puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance misses, %d trunk nets with guides on M2 or M3" \
+          [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical $low_trunk]
+if {$setup_slack * 1e12 >= $setup_margin && $hold_slack >= 0 && $electrical == 0 && $low_trunk == 0} {
     puts "eco: nothing to repair"
     write_db $build/6_eco.odb
     exit
@@ -71,12 +83,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Slew and capacitance first, then hold, then slew and capacitance once
-# more on the nets that the hold buffers lengthened. The margins allow for
-# the new routes and for the difference between the extraction here and
-# sign-off's.
+# Slew and capacitance first, then setup, then hold, then slew and
+# capacitance once more on the nets that the hold buffers lengthened. The
+# margins allow for the new routes and for the difference between the
+# extraction here and sign-off's.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 repair_design -slew_margin 15 -cap_margin 15
 source flow/off_macros.tcl
@@ -136,6 +149,7 @@ puts "eco: $taken nets to route again"
 # ----------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+clock_guides_lift $block
 detailed_route \
     -output_drc            $build/6_eco_drc.rpt \
     -droute_end_iter       40 \
