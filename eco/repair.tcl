@@ -119,12 +119,39 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Once the timing repair has changed cells, the resizer builds buffer
+# trees from the incremental global routes, and in pass 2 of run R29 it
+# stopped with RSZ-0074 on net after net whose route missed some of its
+# pins. A step that stops so is left, with a line in the log, and the next
+# pass repairs on fresh extraction what it left; the last pass leaves it to
+# sign-off. The last slew repair runs only when a step before it changed a
+# cell.
+proc repair_step {args} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {![regexp {RSZ-0074[^\n]*net '([^']+)'} $output -> net_name]} { error $message }
+    puts "repair: [lindex $args 0] stopped on RSZ-0074 at net $net_name, left to the next pass"
+}
+
+proc changed_cells {block masters} {
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { incr count }
+    }
+    return $count
+}
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-repair_design -slew_margin 15 -cap_margin 15
+repair_step repair_design -slew_margin 15 -cap_margin 15
+repair_step repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_step repair_timing -hold -hold_margin 5 -allow_setup_violations
+if {[changed_cells $block $masters] > 0} {
+    repair_step repair_design -slew_margin 15 -cap_margin 15
+}
 
 # New and resized cells are legalized with every other cell held.
 set changed_insts {}
