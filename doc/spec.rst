@@ -543,7 +543,10 @@ tree take about one trunk level longer than a local tree. The two gate
 buffers of a quarter stand beside the quarter's trunk buffer on the same
 net, so that every branch sees the same trunk wire. Every trunk buffer is
 the LVT ``BUFx16f`` and stands on a free site at its place, fixed before the
-other cells are legalized. A clock gate whose registers lie in several
+other cells are legalized. The trunk nets are routed on M4 to M7. The global
+router left parts of three of them on M2 and M3 in run R29, which put 67.6 ps
+of slew on the centre buffer's input, so the last route of the flow moves
+their guides from M2 to M4 and from M3 to M5 first. A clock gate whose registers lie in several
 eighths gets a copy in each that holds any of them, with the same enables,
 and every gate stands at the centre of its registers. A register that the
 tree builder hangs on a leaf more than 60 um away gets, with its neighbours,
@@ -554,7 +557,8 @@ balanced at SS up to 87 ps apart at FF.
 
 Each SRAM is clocked through a buffer of its own from the nearest ungated
 tree net below the trunk whose edge is about 90 ps at SS ahead of the
-registers, so that its 50 ps input hold needs no hold buffers. Every branch
+registers, so that few hold buffers are needed for its input hold time of
+55 ps (the views' 50 ps and the 10% derate). Every branch
 (a tap's local tree or a gate's tree) is then delayed with buffers to the
 latest branch. The scan chains are reordered after the tree so that the
 registers of one leaf follow each other in a chain, which leaves few chain

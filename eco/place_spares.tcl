@@ -309,6 +309,10 @@ proc nearest_place {width cx cy m2 base {wide 0}} {
 # a group around them. Reach is 22 um between bin centres, which leaves
 # 3 um of the 25 um rule for the bin and the spread of a group's cells.
 # A group whose logic is all within reach of others is dropped after.
+# Among places that cover as much, the one nearest to that logic is taken,
+# and a place that holds a group already is not taken again: a later round
+# covers cells that an earlier group's spread left beyond the rule, and in
+# run R31 the first place of equal cover lay 20 um from them in each round.
 set reach [expr {22 * $units}]
 set room  [expr {3.0 * $units * $units}]
 proc bin_centre {key} {
@@ -320,6 +324,8 @@ proc bin_centre {key} {
 # Each candidate lists the logic bins within its reach.
 set reach_bins [expr {$reach / $bin}]
 set candidates [dict create]
+set candidate_distances [dict create]
+set used_places [dict create]
 foreach key [lsort -unique [concat [dict keys $logic_bins] [dict keys $fill_bins]]] {
     lassign [split $key ,] bx by
     if {$bx % 2 || $by % 2} continue
@@ -332,43 +338,56 @@ foreach key [lsort -unique [concat [dict keys $logic_bins] [dict keys $fill_bins
     }
     if {$free < $room} continue
     set within {}
+    set distances {}
     for {set dx -$reach_bins} {$dx <= $reach_bins} {incr dx} {
         set span [expr {$reach_bins - abs($dx)}]
         for {set dy -$span} {$dy <= $span} {incr dy} {
             set near [expr {$bx + $dx}],[expr {$by + $dy}]
-            if {[dict exists $logic_bins $near]} { lappend within $near }
+            if {[dict exists $logic_bins $near]} {
+                lappend within $near
+                lappend distances [expr {abs($dx) + abs($dy)}]
+            }
         }
     }
     dict set candidates $key $within
+    dict set candidate_distances $key $distances
 }
 
+# Cells not yet covered within a place's reach, and their summed distance
 proc uncovered_count {key} {
-    global candidates uncovered
+    global candidates candidate_distances uncovered
     set count 0
-    foreach near [dict get $candidates $key] {
-        if {[dict exists $uncovered $near]} { incr count [dict get $uncovered $near] }
+    set cost  0
+    foreach near [dict get $candidates $key] distance [dict get $candidate_distances $key] {
+        if {![dict exists $uncovered $near]} continue
+        set cells [dict get $uncovered $near]
+        incr count $cells
+        incr cost [expr {$cells * $distance}]
     }
-    return $count
+    return [list $count $cost]
 }
 
 # Places that cover the given bins (a dict of bin and cell count). Counts
 # only fall as places are chosen, so a candidate whose count is still its
 # last one after a recount is the best.
 proc cover {targets} {
-    global candidates uncovered
+    global candidates uncovered used_places
     set uncovered $targets
     set counts {}
-    foreach key [lsort [dict keys $candidates]] { lappend counts [list [uncovered_count $key] $key] }
+    foreach key [lsort [dict keys $candidates]] {
+        if {[dict exists $used_places $key]} continue
+        lappend counts [list {*}[uncovered_count $key] $key]
+    }
     set chosen {}
     while {[dict size $uncovered] > 0} {
-        set counts [lsort -integer -decreasing -index 0 $counts]
-        lassign [lindex $counts 0] count key
+        set counts [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $counts]]
+        lassign [lindex $counts 0] count cost key
         if {$count == 0} {
             error "place_spares: logic out of reach of any group place: [lmap key [dict keys $uncovered] {bin_centre $key}]"
         }
-        set fresh [uncovered_count $key]
+        lassign [uncovered_count $key] fresh fresh_cost
         if {$fresh < $count} {
-            lset counts 0 [list $fresh $key]
+            lset counts 0 [list $fresh $fresh_cost $key]
             continue
         }
         lappend chosen $key
@@ -399,6 +418,7 @@ proc cover {targets} {
         }
         set chosen [lsearch -all -inline -not -exact $chosen $key]
     }
+    foreach key $chosen { dict set used_places $key 1 }
     return [lmap key $chosen {bin_centre $key}]
 }
 
