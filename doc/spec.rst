@@ -543,11 +543,11 @@ tree take about one trunk level longer than a local tree. The two gate
 buffers of a quarter stand beside the quarter's trunk buffer on the same
 net, so that every branch sees the same trunk wire. Every trunk buffer is
 the LVT ``BUFx16f`` and stands on a free site at its place, fixed before the
-other cells are legalized. The trunk nets are routed on M4 to M7. The global
-router left parts of three of them on M2 and M3 in run R29, which put 67.6 ps
-of slew on the centre buffer's input, so the last route of the flow moves
-their guides from M2 to M4 and from M3 to M5 first. A clock gate whose registers lie in several
-eighths gets a copy in each that holds any of them, with the same enables,
+other cells are legalized. The trunk nets are routed on M4 to M7. The
+global router left parts of three of them on M2 and M3 in runs R29 and
+R30, which put 67.6 ps of slew on the centre buffer's input, so the last
+route of the flow moves their guides from M2 to M4 and from M3 to M5
+first. A clock gate whose registers lie in several eighths gets a copy in each that holds any of them, with the same enables,
 and every gate stands at the centre of its registers. A register that the
 tree builder hangs on a leaf more than 60 um away gets, with its neighbours,
 a leaf buffer of its own beside that leaf. The gates are
@@ -859,7 +859,12 @@ run on its database after the pending list was emptied, which gave SIGNOFF
 PASS. The release run R20 (commit ``5a44998``, the flow of R19 with the
 emptied pending list, from a clean checkout into an empty build folder)
 gave SIGNOFF PASS with the same figures. Figures that rest on the SRAM
-views are estimates, since those views are typical only.
+views are estimates, since those views are typical only. These runs timed
+the SRAM inputs against the views' 50 ps. Release 1.0 of run R31, the
+first signed off with the 10% on the SRAM setup and hold times (section
+9), has setup +19.4 ps at SS, hold +4.6 ps at FF, a ``clk`` register skew
+of 58.6 ps and an insertion of 349.9 to 408.5 ps at SS, and a clock tree
+slew of at most 55.6 ps. Its other figures are given in the README.
 
 =======================================  ==================  ======================  ======================
 Target                                   Limit               R17                     R19
@@ -1017,7 +1022,15 @@ against the views' 50 ps (section 9). Run R29, the first release run with
 the 10% on the SRAM setup and hold times, stopped the ECO in its closure
 loop on a repair error, with the hold of chain 15 in release 1.0 under it
 failed and a table-macro setup path 1.6 ps short, which the ECO's repair
-may not mend since it changes only the cells on the ECO's nets.
+may not mend since it changes only the cells on the ECO's nets. Run R31
+built release 1.0 again from R29's routed database, with setup repaired to
+20 ps and the clock trunk kept on M4 to M7 in the last route, and then the
+ECO, whose closure loop ended in its second pass. It gave SIGNOFF PASS for
+both releases with the 10% derate. Release 1.1 of run R31 has setup +18.2
+ps at SS and hold +4.6 ps at FF, 28,423 placed cells, 213 cells added, 6
+removed and none moved, and 619 nets routed again. Its figures are given
+with release 1.0's in the README and in the record of run R31, and the
+table below holds the earlier runs.
 
 =======================================  ==================  ======================  ======================  ======================
 Target                                   Limit               R22                     R24                     R25 and R26
@@ -1133,8 +1146,9 @@ Every placed logic cell of release 1.1 must lie within 25 um (Manhattan,
 centre to centre) of each type of one group. The groups are placed by a
 greedy cover of the logic in 1 um bins with a reach of 22 um, which leaves
 3 um for the bin and the spread of a group, among places with room for a
-group. Where the spread of a group leaves logic beyond 25 um, further
-groups with the base set cover it. The central channel and the hub gap
+group. Of places that cover as much logic, the one nearest to that logic is
+taken, and no place is taken twice. Where the spread of a group leaves
+logic beyond 25 um, further groups with the base set cover it. The central channel and the hub gap
 carry groups of their own, since the bank interface and the ring hub sit
 there. ``eco/place_spares.tcl`` places every spare on sites that hold only
 fill, outside every placement blockage and clear of held M1 wiring and of
