@@ -1222,36 +1222,41 @@ placement on. Both are trials: releases 1.0 and 1.1 were not rebuilt. R28
 gave SIGNOFF PASS for ``tcon_pixel-spares`` and passed every own check. The
 figures below are the sign-off command's and the project's own checks' on
 their databases, beside those of release 1.1. Both runs timed the SRAM
-inputs against the views' 50 ps (section 9), and release 1.2 has not been
-built with the 10% on the SRAM setup and hold times.
+inputs against the views' 50 ps (section 9). Run R31 built release 1.2
+with the 10% on the SRAM setup and hold times, on its own release 1.1
+database (last column). Its placement covered the logic in one round with
+36 groups, 426 spares and 75 tie cells. Every check of the sign-off command
+passed but the record, which release 1.2's loss of setup moved, and
+every own check passed.
 
-=======================================  ==================  ======================  ======================  ======================
-Target                                   Limit               R26, release 1.1        R27                     R28
-=======================================  ==================  ======================  ======================  ======================
-Setup, ``clk`` at SS, func               941 ps              +33.7 ps slack          +23.2 ps slack          +33.3 ps slack
-Hold, shift, FF                          0 ps slack          +2.3 ps                 +0.8 ps                 +1.1 ps
-Hold, func, FF                           0 ps slack          +3.7 ps                 +3.6 ps                 +3.7 ps
-Routing, DRC, LVS, equivalence           clean, pass         pass                    pass                    pass
-Frozen placement, clock tree, logic      pass                \-                      pass                    pass
-Spare groups, spares, tie cells          \-                  \-                      36, 445, 82             39, 475, 88
-Worst distance to a whole group          25 um               \-                      24.06 um                24.11 um
-Nets routed again, with a changed wire   tie nets only       \-                      219, 212                224, 219
-Held nets under spare flops              \-                  \-                      48                      46
-``clk`` register skew at SS              94 ps               58.7 ps                 not run                 59.9 ps
-Clock tree slew, SS                      60 ps               51.7 ps                 not run                 51.7 ps
-Scan flush, 16 chains                    pass                pass                    not run                 pass
-Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      not run                 5 edges, SS and FF
-SLVT share                               32% or less         8.2%                    not run                 8.0%
-Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)
-Leakage, sign-off figure                 \-                  2.8931 mW               2.8932 mW               2.8932 mW
-=======================================  ==================  ======================  ======================  ======================
+=======================================  ==================  ======================  ======================  ======================  ==============================
+Target                                   Limit               R26, release 1.1        R27                     R28                     R31
+=======================================  ==================  ======================  ======================  ======================  ==============================
+Setup, ``clk`` at SS, func               941 ps              +33.7 ps slack          +23.2 ps slack          +33.3 ps slack          +7.6 ps slack (1.1: +18.2)
+Hold, shift, FF                          0 ps slack          +2.3 ps                 +0.8 ps                 +1.1 ps                 +4.7 ps (1.1: +4.6)
+Hold, func, FF                           0 ps slack          +3.7 ps                 +3.6 ps                 +3.7 ps                 +4.7 ps (1.1: +4.6)
+Routing, DRC, LVS, equivalence           clean, pass         pass                    pass                    pass                    pass
+Frozen placement, clock tree, logic      pass                \-                      pass                    pass                    pass
+Spare groups, spares, tie cells          \-                  \-                      36, 445, 82             39, 475, 88             36, 426, 75
+Worst distance to a whole group          25 um               \-                      24.06 um                24.11 um                24.41 um
+Nets routed again, with a changed wire   tie nets only       \-                      219, 212                224, 219                184 (sign-off)
+Held nets under spare flops              \-                  \-                      48                      46                      40
+``clk`` register skew at SS              94 ps               58.7 ps                 not run                 59.9 ps                 59.3 ps (1.1: 59.0)
+Clock tree slew, SS                      60 ps               51.7 ps                 not run                 51.7 ps                 56.8 ps (1.1: 57.1)
+Scan flush, 16 chains                    pass                pass                    not run                 pass                    pass
+Scan-read latency, all 16 banks          5 edges             5 edges, SS and FF      not run                 5 edges, SS and FF      5 edges, SS and FF
+SLVT share                               32% or less         8.2%                    not run                 8.0%                    8.0%
+Static IR drop, VSS                      21 mV (3%)          12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)         12.8 mV (1.83%)
+Leakage, sign-off figure                 \-                  2.8931 mW               2.8932 mW               2.8932 mW               2.8930 mW
+=======================================  ==================  ======================  ======================  ======================  ==============================
 
-The 475 spares and 88 tie cells of R28 leak 176 nW at TT (*tcon_pixel
-Spare Cells*), and their 3,358 stuck-at faults, 1.66% of all faults before
+The 426 spares and 75 tie cells of R31 leak 146 nW at TT (*tcon_pixel
+Spare Cells*), and their 2,978 stuck-at faults, 1.46% of all faults before
 collapsing, are untestable, so the fault coverage over all faults falls by
-that share and the test coverage does not change. The starting
+that share and the test coverage does not change. R28's 475 spares and 88
+tie cells leaked 176 nW and had 3,358 such faults (1.66%). The starting
 utilization stays 54.00%, and the sign-off utilization of the placed cells
-goes from 55.84% to 56.04%.
+goes from 55.85% in release 1.1 to 56.02% in run R31.
 
 The route takes up more nets than the tie nets, so the target of routing
 no other net is open (``signoff/pending``). In R27 the flop of a channel
@@ -1262,3 +1267,13 @@ that no route touched: the sign-off command counts the input delay of
 ``scan_in[15]`` from another reference register in release 1.2 (0.9 ps
 earlier), and the capture clock is 0.4 ps later through the coupling of
 its held wires to new ones.
+
+In R31 the route took up 109 held nets beside the 75 tie nets, 40 of them
+under spare flops and the others in violations of its first attempts and in
+its spacing rounds. One of those taken up in a violation is the reset
+fan-out net ``net2340``, on the path from ``u_core_reset.logic_n`` to the
+enable of a clock gate in ``u_dsi_unpack``, which became the worst setup
+path of release 1.2 at +7.6 ps, 10.6 ps below release 1.1's worst. The
+placement keeps flops off nets near a timing limit, but the route's take-up
+of a held net in a violation does not, so release 1.2 does not keep the
+timing of release 1.1 within what the tie wires explain (section 18.4).

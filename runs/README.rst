@@ -48,6 +48,9 @@ R27     2026-12-26  ECO patch   sign-off      +23.2     0           +0.8       \
 R28     2026-12-27  ECO patch   sign-off      +33.3     0           +1.1       \-        0      28,902
 R29     2026-12-27  ba5fe92     sign-off      +5.2      0           -7.9       0         0      28,211
 R30     2026-12-27  ba5fe92     sign-off      +5.3      0           +2.0       0         0      28,216
+R31     2026-12-27  ba5fe92     sign-off      +19.4     0           +4.6       0         0      28,216
+R31     2026-12-27  ECO patch   sign-off      +18.2     0           +4.6       \-        0      28,423
+R31     2026-12-27  ECO patch   sign-off      +7.6      0           +4.7       \-        0      28,924
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -102,7 +105,12 @@ build folder, the first with the SRAM setup and hold times derated; its row
 gives release 1.0, the ECO of release 1.1 stopped in its closure loop and
 release 1.2 was not built. R30 repeats release 1.0 from R29's routed
 database with the repair stage of ``8985e4f``. The figures of both are the
-sign-off command's and their cell counts its placed cells.
+sign-off command's and their cell counts its placed cells. R31 is a ``make
+signoff`` of ``7dbbf49``, moved to ``d0bb095`` before release 1.1, on a copy
+of R29's build folder, so it ran from the repair stage of release 1.0 on;
+its rows give releases 1.0, 1.1 and 1.2, each the sign-off command's
+figures with its placed cells. Release 1.2 was built in a second clone of
+``29b4b7e`` from the first clone's database of release 1.1.
 
 2 Records
 =========
@@ -142,6 +150,7 @@ R27     ``R27_spares_trial.rst``                     spare flops kept off nets n
 R28     ``R28_spares_trial.rst``                     release 1.2 trial: spares, own checks pass
 R29     ``R29_release_run_sram_derate.rst``          SRAM check derate: chain 15 hold, ECO stopped
 R30     ``R30_chain_input_repair.rst``               chain inputs repaired after the route
+R31     ``R31_release_run_clock_trunk.rst``          trunk guides lifted, spare cover mended
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

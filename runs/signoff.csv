@@ -31,16 +31,16 @@ tcon_pixel-pol_inv,timed_endpoints,25576
 tcon_pixel-pol_inv,wire_length_um,310898
 tcon_pixel-spares,bench_line_in_cycles,540
 tcon_pixel-spares,bench_line_out_cycles,405
-tcon_pixel-spares,cell_area_um2,4438.08
+tcon_pixel-spares,cell_area_um2,4432.68
 tcon_pixel-spares,core_area_um2,31894.4
 tcon_pixel-spares,die_area_um2,33837.4
 tcon_pixel-spares,excepted_endpoints,2084
 tcon_pixel-spares,exceptions,17
-tcon_pixel-spares,hold_slack_ns,0.00105
+tcon_pixel-spares,hold_slack_ns,0.004749
 tcon_pixel-spares,max_delays_ns,4.941
 tcon_pixel-spares,period_ns,0.941
-tcon_pixel-spares,power_mw,130.9
-tcon_pixel-spares,setup_slack_ns,0.033257
+tcon_pixel-spares,power_mw,130.91
+tcon_pixel-spares,setup_slack_ns,0.007575
 tcon_pixel-spares,synth_cells,25307
 tcon_pixel-spares,timed_endpoints,25576
-tcon_pixel-spares,wire_length_um,311672
+tcon_pixel-spares,wire_length_um,311526

@@ -2,54 +2,54 @@
 
 `tcon_pixel` is the pixel path of the timing controller in a phone LCD driver for 1080 x 2460 panels at up to 144 Hz. It takes DSI video-mode payload, overdrives each pixel against the previous frame (kept outside the block in a compressed frame memory through a fixed 3:1 code), stores ten lines in a ring of sixteen SRAM banks and sends each line to the source drivers with line-inversion polarity. It is one flat ASAP7 block at 1.0625 GHz (941 ps at SS), with two pixel lanes and 22 SRAM macros, laid out as a 3.97:1 strip between the source drivers (top) and the frame memory (bottom).
 
-![Routed layout of release 1.2, run R28, with the spare groups marked](runs/tcon_pixel_1_2_route.png)
+![Routed layout of release 1.2, run R31, with the spare groups marked](runs/tcon_pixel_1_2_route.png)
 
-The constraints of both modes now derate the setup and hold times of the SRAM macros by 10%, as specification section 9 requires, beside their delays. Up to commit `ecbb0cb` they derated the delays alone, so the SRAM inputs were timed against the typical views' 50 ps instead of 55 ps. Releases 1.0 (commit `5a44998`, run R20) and 1.1 (commit `a6b251f`, run R26), and the trial R28 of release 1.2, gave SIGNOFF PASS under those constraints and are **not signed off** against the specification as it stands. Their records remain in `runs/`.
+Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). Release 1.2 adds spare cells in groups, with their tie cells, to the base layers of release 1.1, so that a later fix can be made in the metal layers alone (`eco/place_spares.tcl`, specification section 18).
 
-Release 1.1 adds the polarity-sense field `POL_INV` (`CTRL[2]`) as a functional ECO on the release 1.0 database (`eco/`, specification section 17). Release 1.2 adds 475 spare cells in 39 groups (run R28), with their tie cells, to the base layers of release 1.1, so that a later fix can be made in the metal layers alone (`eco/place_spares.tcl`, specification section 18).
+The constraints of both modes derate the setup and hold times of the SRAM macros by 10%, beside their delays, as specification section 9 requires. Up to commit `ecbb0cb` they derated the delays alone, so releases 1.0 (run R20) and 1.1 (run R26) and the trial R28 of release 1.2 were timed against the typical views' 50 ps and are not signed off against the specification as it stands. Their records remain in `runs/`.
 
-Run R29, a `make signoff` of all three releases from a clean checkout of `c039d9c` with the mended constraints, gave **SIGNOFF FAIL** for release 1.0 (`runs/R29_release_run_sram_derate.rst`). Every SRAM input meets its hold with the 55 ps requirement at every corner in both modes (worst +0.3 ps at FF), but the shift hold from `scan_in[15]` to the first register of chain 15 misses by 7.9 ps at FF and 4.1 ps at TT, and the `record` check failed on setup (+5.2 ps against the recorded +43.9 ps). The ECO of release 1.1 stopped in its closure loop on a repair error (RSZ-0074), with the miss of chain 15 and a table-macro setup path 1.6 ps short on its own extraction, neither of which its repair may mend since it changes only the cells on the ECO's nets, so release 1.2 was not built. The own clock report also fails on release 1.0 (below).
+Run R31, a `make signoff` of `7dbbf49` (moved to `d0bb095` before release 1.1) on a copy of run R29's build folder, gave **SIGNOFF PASS** for release 1.0 and for release 1.1 with the derate, and every own check passed on both databases (`runs/R31_release_run_clock_trunk.rst`). Each stage is keyed on a stamp of its inputs' content, so the stages up to the detailed route were R29's and the run started at the repair stage after the detailed route. That stage now repairs setup to 20 ps and keeps the clock trunk's route on M4 to M7 (`flow/clock_guides.tcl`), which mends the clock tree slew miss of run R30 (67.6 ps at `clock_centre/A`, now 53.5 ps).
 
-Run R30 repeated release 1.0 from the repair stage after the detailed route, which now repairs the chain inputs as well (`flow/eco.tcl`). It passes every timing item of the sign-off at every corner in both modes (setup +5.3 ps at SS, hold +2.0 ps at FF) and fails only `record`, whose setup figure still held release 1.0 of run R20 (`runs/R30_chain_input_repair.rst`). The own clock report fails on the slew at the input of the clock tree's centre buffer (67.6 ps against 60 ps at SS), as in R29 (`signoff/pending`). No release run has been made with it, so no release is signed off now.
+Release 1.2 stopped in that run in its spare placement, whose cover took the same two places in each of its four rounds and left 9 cells beyond the 25 um rule. With the cover mended (`29b4b7e`, which changes only `eco/place_spares.tcl`), release 1.2 was built in a second clone from the first one's database of release 1.1, and every check of its sign-off passed except `record`: setup fell from +18.2 ps in release 1.1 to +7.6 ps, because the route of the tie nets took up the reset fan-out net `net2340` on the path from `u_core_reset.logic_n` to a clock gate's enable. A second sign-off with `--record` passed the same 28 checks and renewed its record, so release 1.2 gave SIGNOFF PASS only once its record took this run's figures. Every own check passed on the release 1.2 database. Its views passed every views check but the pin tables, whose headings give the reference latencies of the layout (7.2 to 8.3 ps later than in run R28); the tables are now taken from these views, and the pin tables check passes on them.
 
 ## Targets and results
 
-The table gives each target of the specification against the measured figure and the run that gave it, for release 1.0 with the mended constraints. R29 is the release run of `c039d9c`, R30 its release 1.0 again from the repair after the detailed route with the chain inputs repaired (`8985e4f`). Releases 1.1 and 1.2 have no figures with these constraints yet. Run records are in `runs/`.
+The table gives each target of the specification against the measured figure of run R31 for each release. Run records are in `runs/`.
 
-| Target | Specification | R29, release 1.0 (`c039d9c`) | R30, release 1.0 (trial) |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | FAIL: `slack` (hold, below) and `record` (setup moved by 38.7 ps); 26 passed | FAIL: `record` alone (setup moved by 38.6 ps); 27 passed. A second sign-off with `--record` passed the same 27 checks and renewed the record of release 1.0 |
-| Function of the layout | equivalent to the RTL | passes; gate simulation passes | passes; gate simulation passes |
-| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV, SRAM setup time 55 ps | +5.2 ps | +5.3 ps |
-| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty, SRAM hold time 55 ps | -7.9 ps (shift, FF) and -4.1 ps (shift, TT), `scan_in[15]` to the first register of chain 15; SRAM inputs +0.3 ps (FF) | +2.0 ps (FF, both modes, an SRAM address input) |
-| SRAM setup and hold times in the constraints | 10% over the views' 50 ps | 55 ps, `sram-check-time` passes in both modes | 55 ps, `sram-check-time` passes in both modes |
-| Line in, line out | <= 540 and 405 cycles | 540 and 405 (bench on the RTL) | 540 and 405 |
-| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | 5 edges for every bank at SS and FF, routed netlist with SDF |
-| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,211 placed | 24,934 synthesized; 28,216 placed |
-| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same |
-| Starting utilization | 54% | 54.00% | the same |
-| SLVT share | <= 32% of cells | 8.0% | 8.0% |
-| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | VDD 1.56%, VSS 1.83% |
-| Slew, capacitance | within the kit's limits | passes | passes, worst 0.275 ns at FF |
-| Clock slew at registers, TT | <= 60 ps | 39.7 ps | 39.8 ps |
-| Port-register skew, `clk` port registers (sign-off item `port_skew/func/SS/clk`) | <= 47.1 ps | 27.5 ps, 0 of 230 over | 26.5 ps, 0 of 230 over |
-| Port-register skew, `pclk` port registers | <= 500 ps | 40.5 ps | 40.3 ps |
-| clk register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 66.5 ps, 355.1 to 421.6 ps | 63.8 ps, 356.5 to 420.3 ps |
-| Clock tree slew, own clock report | <= 60 ps at every tree pin | **65.7 ps** at `clock_centre/A` (SS), a miss | **67.6 ps** at `clock_centre/A` (SS), a miss |
-| DRC, LVS | clean | pass | pass |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | pass: 100% of mutants, 100% lines, 99.4% branches | pass |
+| Target | Specification | R31, release 1.0 | R31, release 1.1 | R31, release 1.2 |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (frozen check and ECO goals included) | SIGNOFF FAIL on `record` alone (setup 25.7 ps below the recorded R28 figure), 28 passed; SIGNOFF PASS, 28 passed, in the sign-off with `--record` that renewed it |
+| Function of the layout | equivalent to the RTL (1.1: to the patched RTL) | passes; gate simulation passes | passes; gate simulation passes | passes; gate simulation passes |
+| Setup at SS, func | slack >= 0 at 941 ps, 30 ps uncertainty, 5% OCV, SRAM setup time 55 ps | +19.4 ps | +18.2 ps | +7.6 ps (reset fan-out to a clock gate enable) |
+| Hold at SS, TT and FF, func and shift | slack >= 0, 8 ps uncertainty, SRAM hold time 55 ps | +4.6 ps (FF, both modes, `wd_in[33]` of a ring bank) | +4.6 ps (the same pin) | +4.7 ps (the same pin) |
+| SRAM setup and hold times in the constraints | 10% over the views' 50 ps | 55 ps, `sram-check-time` passes in both modes | the same constraints | the same constraints |
+| Line in, line out | <= 540 and 405 cycles | 540 and 405 | 540 and 405 | 540 and 405 |
+| Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | the same | the same |
+| Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,216 placed | 25,307 synthesized; 28,423 placed | 25,307 synthesized; 28,924 placed, 426 spares and 75 tie cells among them |
+| ECO size | 1.1: at most 223 cells added, 6 removed, 0 moved, 746 nets routed again; 1.2: at most 620 spare and tie cells added, none removed, resized or moved, 247 nets routed again | | 213, 6, 0 and 619 | 501 cells added, 0 removed, resized or moved, 184 nets routed again |
+| Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same | the same |
+| Starting utilization | 54% | 54.00% | the same | the same (56.02% of the core with every placed cell) |
+| SLVT share | <= 32% of cells | 8.0% | 8.1% | 8.0% |
+| Static IR drop | <= 3% per rail, bumps on a 50 um pitch | VDD 1.56%, VSS 1.83% | VDD 1.56%, VSS 1.83% | VDD 1.56%, VSS 1.83% |
+| Slew, capacitance | within the kit's limits | passes, worst 0.287 ns at FF | passes, worst 0.287 ns at FF | passes, worst 0.286 ns at FF |
+| Clock slew at registers, TT | <= 60 ps | 38.4 ps | 38.8 ps | 38.6 ps |
+| Port-register skew, `clk` port registers (sign-off item `port_skew/func/SS/clk`) | <= 47.1 ps | 24.9 ps, 0 of 230 over | 25.0 ps, 0 of 230 over | 25.0 ps, 0 of 230 over |
+| Port-register skew, `pclk` port registers | <= 500 ps | 40.5 ps | 41.0 ps | 40.9 ps |
+| `clk` register skew and insertion, own clock report | <= 94 ps and 470 ps at SS | 58.6 ps, 349.9 to 408.5 ps | 59.0 ps, 352.2 to 411.2 ps | 59.3 ps, 352.2 to 411.5 ps |
+| `pclk` register skew, own clock report | <= 100 ps at SS | 97.0 ps | 98.7 ps | 98.5 ps |
+| Clock tree slew, own clock report | <= 60 ps at every tree pin, SS, TT and FF | 55.6 ps | 57.1 ps | 56.8 ps |
+| DRC, LVS | clean | pass | pass | pass |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 30 of 30 and 19 of 20 caught; 100% lines, 99.4% branches | the same | the same |
 
-The `signoff` power figure (130.9 mW in both runs) counts the placeholder energies of the SRAM views, which carry no real power (integration notes 10.4); power by part was not measured again.
-
-Releases 1.0 (R20), 1.1 (R26) and the trial of 1.2 (R28) under the earlier constraints are given in their run records, with the figures of the two ECOs.
+The `signoff` power figure (130.9 mW) counts the placeholder energies of the SRAM views, which carry no real power (integration notes 10.4); power by part was not measured again. The port-register skew counts the registers at the ports; the own clock report counts every register of the clock.
 
 ## Status
 
-Open. No release is signed off against the specification as it now stands. The next step is a `make signoff` of all three releases from a clean checkout with the repair stage of run R30. `runs/signoff.csv` holds R30's figures for release 1.0 and those of runs R26 and R28 for releases 1.1 and 1.2, so that run's `record` check of releases 1.1 and 1.2 will compare a new layout with the old figures.
+Releases 1.0 and 1.1 gave SIGNOFF PASS in run R31 with the SRAM derate, and release 1.2 after its record was renewed, with every own check passing on each database. Run R31 is not a release run from a clean checkout: it reused R29's stages up to the detailed route through their stamps, its clone was moved forward once, and release 1.2 was built in a second clone after a fix. A `make signoff` of the present commit from a clean checkout into an empty build folder (about five hours on this machine) has not been run, so the releases are not yet signed off by the project's own rule, and that run is the next step.
 
-One target stands in `signoff/pending`: the route of release 1.2 should take up only the tie nets, and in run R28 it took up 136 held nets as well. The spare flops need sites free of held M2 wiring, and in the central channel none lies within 20 um of a group, while the 25 um rule needs a flop there; three placements missed it (runs R27 and R28).
+Release 1.2 loses 10.6 ps of setup against release 1.1 (+18.2 to +7.6 ps), because its route took up `net2340`, the reset fan-out net on the worst path of release 1.2, in an attempt that cleared a violation against it. The placement keeps spare flops off nets near a timing limit, but the route's take-up of held nets in a violation does not, so the specification's aim that release 1.2 keeps the timing of release 1.1 within what the tie wires explain is not met (specification 18.6).
 
-The views of run R28 are the last that passed every views check (integration notes 11.2). The layout has changed since, so the committed pin tables, whose headings give the reference latencies of the layout they were taken from, will differ from the views of the next release run in those headings, and its views check will fail until they are taken from it.
+One target stands in `signoff/pending`: the route of release 1.2 should take up only the tie nets. In run R31 it routed 184 nets again, the 75 tie nets and 109 held nets (40 under spare flops, the others in route violations and spacing rounds), because the spare flops need sites free of held M2 wiring and three placements missed that (runs R27 and R28).
 
 Exit criterion 3 stays open: the source-driver and frame-memory owners must accept the views, which cannot happen inside this repository.
 
