@@ -37,8 +37,9 @@ APB master          ``CTRL[2]`` is written and read back, where release 1.0 read
                     it as 0
 ==================  ==============================================================  =======
 
-In run R25 the functional ``clk`` reference of the budgets is 354.9 ps at
-SS, 0.9 ps later than the 354.0 ps of release 1.0 (section 4.2).
+In run R25 the functional ``clk`` reference of the budgets was 354.9 ps at
+SS, 0.9 ps later than the 354.0 ps of release 1.0 of that time. The views of
+releases 1.0 and 1.1 were not written in run R31.
 
 Release 1.2 adds 426 spare cells and 75 tie cells (run R31) to the base
 layers of release 1.1, so that a later fix can be made in the metal layers
@@ -61,8 +62,9 @@ slack of 4.6 ps at FF in both. Release 1.2 was built on that release 1.1 in
 run R31 as well, after a fix of its spare placement, and passed every check
 of the sign-off but the record, since its setup slack is 7.6 ps, 10.6 ps
 below release 1.1's (*tcon_pixel Pixel Path Specification*, section 18.6).
-A second sign-off with its record renewed gave SIGNOFF PASS. The run reused the stages of run R29 up to the
-detailed route, so it is not a release run from a clean checkout.
+A second sign-off with its record renewed gave SIGNOFF PASS. The run
+reused the stages of run R29 up to the detailed route, so it is not a
+release run from a clean checkout.
 
 Every measured figure below names its run. The hand-off views are those of
 release 1.2, written by the views script of ``make views`` from the final
