@@ -34,15 +34,19 @@ proc fail {message} {
 }
 
 # The library time of one kind ("hold" or "setup") at a pin, from the
-# worst path's report; "" when the pin has no path or no such line.
+# worst path's report; "" when the pin has no path or no such line. The
+# check and its probe run side by side on one database in CI, so each
+# session writes a report file of its own. With one file per mode, the
+# check in a CI run of ed48eec read two of the probe's 50 ps times.
 proc library_time {pin kind} {
   global work
   set delay [expr {$kind eq "hold" ? "min" : "max"}]
-  set file $work/sram_check_time_$::mode.rpt
+  set file $work/sram_check_time_$::mode.[pid].rpt
   report_checks -path_delay $delay -to $pin -format full -digits 3 > $file
   set handle [open $file]
   set text [read $handle]
   close $handle
+  file delete $file
   foreach line [split $text "\n"] {
     if {[regexp "^\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+)\\s+library $kind time\\s*$" $line -> incr path]} {
       return [expr {abs($incr)}]
