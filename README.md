@@ -45,7 +45,7 @@ The `signoff` power figure (130.9 mW) counts the placeholder energies of the SRA
 
 ## Status
 
-Releases 1.0 and 1.1 gave SIGNOFF PASS in run R31 with the SRAM derate, and release 1.2 after its record was renewed, with every own check passing on each database. Run R31 is not a release run from a clean checkout: it reused R29's stages up to the detailed route through their stamps, its clone was moved forward once, and release 1.2 was built in a second clone after a fix. A `make signoff` of the present commit from a clean checkout into an empty build folder (about five hours on this machine) has not yet given its result, so the releases are not yet signed off by the project's own rule. Such a run of `cfc6599`, which differs from `29b4b7e` only in documents, was started as run R32 after R31, its clone was moved during its synthesis to the commit that mends a race between the SRAM check-time check and its probe (below), and it had not ended when this was written.
+Releases 1.0 and 1.1 gave SIGNOFF PASS in run R31 with the SRAM derate, and release 1.2 after its record was renewed, with every own check passing on each database. Run R31 is not a release run from a clean checkout: it reused R29's stages up to the detailed route through their stamps, its clone was moved forward once, and release 1.2 was built in a second clone after a fix. A `make signoff` of the present commit from a clean checkout into an empty build folder (about five hours on this machine) has not yet given its result, so the releases are not yet signed off by the project's own rule. Such a run of `cfc6599`, which differs from `29b4b7e` only in documents, was started as run R32 after R31, its clone was moved during its detailed route to the commit that mends a race between the SRAM check-time check and its probe (below), and it had not ended when this was written. Its global-route and detailed-route databases of release 1.0 are byte for byte those of run R29 (the same MD5 sums), so the stages that R31 reused are those that a clean run builds.
 
 A CI run of `ed48eec` failed the SRAM check-time check in the shift mode, because the check and its probe, which CI runs side by side on one database, wrote the same report file, and the check read two of the probe's 50 ps times. Each session now writes a report file of its own.
 
