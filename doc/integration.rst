@@ -248,56 +248,6 @@ reference is 8.3, 7.5 and 7.2 ps later than in the views of run R28 at SS,
 TT and FF, since the repair stage of release 1.0 and the route after it
 were made again in run R31.
 
-=====  ========  ========================  =======================  ==================
-Clock      Pin edge  Period, func / shift      Uncertainty              Registers, R25
-=========  ========  ========================  =======================  ==================
-``clk``    bottom    941 ps / 10 ns            30 ps setup, 8 ps hold   5,365
-``pclk``   right     10 ns / 10 ns             30 ps setup, 8 ps hold   173
-=========  ========  ========================  =======================  ==================
-
-The ECO's registers are clocked from the leaves of the existing trees. The
-insertion delay from each clock pin is given below. The clock report of run
-R25 gives the late arrival at the register clock pins, SRAMs excluded, with
-the 5% OCV derate at SS in the functional mode. The timing models of run R25
-give the clock tree path from the pin without derates.
-
-==========================================  ==========================  ==========================
-Figure, run R25                             ``clk``                     ``pclk``
-==========================================  ==========================  ==========================
-Insertion to the registers, SS              341.1 to 399.8 ps           89.0 to 186.1 ps
-Clock tree path in the model, SS            203.1 to 406.2 ps           61.7 to 172.2 ps
-Clock tree path in the model, TT            159.6 to 306.7 ps           48.0 to 127.0 ps
-Clock tree path in the model, FF            134.7 to 252.1 ps           40.2 to 102.3 ps
-Pin capacitance in the model, SS, TT, FF    2.6, 2.8, 3.0 fF            5.7, 5.8, 6.0 fF
-==========================================  ==========================  ==========================
-
-The specification limits the insertion of ``clk`` to 470 ps and its register
-skew to 94 ps (*tcon_pixel Pixel Path Specification*, section 9). Run R25
-meets both at SS, with insertion up to 399.8 ps and a register skew of 58.7
-ps, against 398.3 and 57.9 ps in run R19. The ``clk`` tree of run R19 has a
-copy of a clock gate in every eighth of the strip that holds registers of
-that gate, a first trunk level split per quarter and strong leaf buffers. In
-run R25 the ``clk`` registers from x 160 um to the right end of the strip
-are clocked 1.0 to 2.3 ps later than in release 1.0 (mean of each 40 um
-region at SS), and those to the left of it 0.5 to 0.6 ps later. No clock pin
-is over the clock slew limit of 60 ps at any corner in either release. The
-worst clock slew of run R25 is 51.7 ps, at the input of the ``clk`` tree's
-centre buffer at SS, and the worst at a register is 48.0 ps (``pclk``, SS).
-
-4.2 Reference edge of the budgets
----------------------------------
-
-Every external delay counts from the rising edge at the clock pin of one
-reference register of its clock, not from the ``clk`` or ``pclk`` pin. The
-reference is the register whose latency is nearest the mean latency of all
-registers of that clock at every corner, and it is chosen again for each
-database. Its latency is taken midway between its early and late arrival.
-The references of run R25 are given below, from the reference files of the
-views, as latency in ps from the clock pin. They are the registers of run
-R19. The functional ``clk`` reference is 0.9, 0.9 and 0.8 ps later than in
-run R19 at SS, TT and FF, and every other latency at most 2.0 ps later
-(shift mode ``pclk`` at SS).
-
 =====  ========  ==========================================================  ======  ======  ======
 Mode   Clock     Reference register clock pin                                SS      TT      FF
 =====  ========  ==========================================================  ======  ======  ======

@@ -113,9 +113,9 @@ beat register. ``dsi_ready`` also falls while any storage flag of the pixel
 path holds the input (ring, line descriptors, frame memory read or write
 FIFO, a table write). A beat with ``dsi_sol`` or ``dsi_sof`` that arrives
 before the current line is complete is accepted and held (a ``dsi_sol``
-that starts a line beyond the frame height is dropped instead, and
-``dsi_ready`` stays up while the pad pixels of the line before it are
-sent), and ``dsi_ready``
+that starts a line beyond the frame height is dropped instead, and while
+the pad pixels of the line before it are sent ``dsi_ready`` is high at
+least every other cycle, whatever the storage flags), and ``dsi_ready``
 stays low while the rest of that line is padded. One more beat can be
 accepted in the cycle after such a beat, and it waits in the block until the
 new line starts. After an accepted ``dsi_sof`` it also
