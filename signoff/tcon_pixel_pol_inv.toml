@@ -63,17 +63,15 @@ mark_pol[0] leaves six gates of their old cones without a load"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# The patch adds 186 gates and 21 registers and removes the 6 dead gates
-# of the two old cones, whatever the layout under it. Its repair added 6 to
-# 8 buffers in runs R24 to R26, so 16 are allowed. The route takes the
-# nets whose pins changed, the held nets over new cells and those of its
-# spacing rounds, and its repair's route a few more; 624 to 678 nets had a
-# changed wire in runs R24 to R26. The release 1.0 layout under the patch
-# is new with every change to the constraints, so the bound is 10% over
-# the most seen.
+# The bounds are the figures of run R31, the release run of 1.1. The patch
+# adds 186 gates and 21 registers and removes the 6 dead gates of the two
+# old cones, and its repair added 6 buffers, so 213 cells are added. The
+# route takes the nets whose pins changed, the held nets over new cells and
+# those of its spacing rounds, and its repair's route a few more, 619 nets
+# with a changed wire.
 [[goal]]
 figure = "cells_added"
-max    = 223
+max    = 213
 
 [[goal]]
 figure = "cells_removed"
@@ -85,4 +83,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 746
+max    = 619

@@ -35,16 +35,15 @@ output is unconnected"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# The spares are 1.5% of the placed logic cells of release 1.1, ten a
-# group of the later rounds, and their tie cells (563 in run R28); no cell
+# The bounds are the figures of run R31, the release run of 1.2. The
+# spares are 1.5% of the placed logic cells of release 1.1, ten a group of
+# the later rounds, and with their tie cells 501 cells are added; no cell
 # of release 1.1 is removed, resized or moved. The route takes the tie
-# nets, the held nets under spare flops and those of its spacing rounds
-# (224 in run R28, 219 with a changed wire). Both counts follow the
-# placement of release 1.1, which is new with every change to the
-# constraints, so the bounds are 10% over run R28's.
+# nets, the held nets under spare flops and those of its spacing rounds,
+# 184 nets with a changed wire.
 [[goal]]
 figure = "cells_added"
-max    = 620
+max    = 501
 
 [[goal]]
 figure = "cells_removed"
@@ -60,4 +59,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 247
+max    = 184

@@ -26,7 +26,7 @@ The table gives each target of the specification against the measured figure of 
 | Line in, line out | <= 540 and 405 cycles | 540 and 405 | 540 and 405 | 540 and 405 |
 | Scan-read latency | 5 cycles for all 16 banks | 5 edges for every bank at SS and FF, routed netlist with SDF | the same | the same |
 | Size | about 50,000 cells after scan (an estimate; see specification section 1) | 24,934 synthesized; 28,216 placed | 25,307 synthesized; 28,423 placed | 25,307 synthesized; 28,924 placed, 426 spares and 75 tie cells among them |
-| ECO size | 1.1: at most 223 cells added, 6 removed, 0 moved, 746 nets routed again; 1.2: at most 620 spare and tie cells added, none removed, resized or moved, 247 nets routed again | | 213, 6, 0 and 619 | 501 cells added, 0 removed, resized or moved, 184 nets routed again |
+| ECO size | bounds from run R31: 1.1 at most 213 cells added, 6 removed, 0 moved, 619 nets routed again; 1.2 at most 501 spare and tie cells added, none removed, resized or moved, 184 nets routed again | | 213, 6, 0 and 619 | 501 cells added, 0 removed, resized or moved, 184 nets routed again |
 | Outline | about 4:1, die at most 33,850 um2 | 3.97:1, core 355.806 x 89.640 um, die 33,837 um2 | the same | the same |
 | Starting utilization | 54% | 54.00% | the same | the same (56.02% of the core with every placed cell) |
 | SLVT share | <= 32% of cells | 8.0% | 8.1% | 8.0% |
