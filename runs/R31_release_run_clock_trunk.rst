@@ -2,9 +2,9 @@
    R31_release_run_clock_trunk.rst   Release run with the trunk guides lifted
    ----------------------------------------------------------------------
 
-=================================================
+==================================================
 R31 Release Run with the Clock Trunk Guides Lifted
-=================================================
+==================================================
 
 1 Causes and fixes
 ==================
