@@ -62,9 +62,11 @@ slack of 4.6 ps at FF in both. Release 1.2 was built on that release 1.1 in
 run R31 as well, after a fix of its spare placement, and passed every check
 of the sign-off but the record, since its setup slack is 7.6 ps, 10.6 ps
 below release 1.1's (*tcon_pixel Pixel Path Specification*, section 18.6).
-A second sign-off with its record renewed gave SIGNOFF PASS. The run
-reused the stages of run R29 up to the detailed route, so it is not a
-release run from a clean checkout.
+A second sign-off with its record renewed gave SIGNOFF PASS. Run R32, a
+``make signoff`` from a clean checkout into an empty build folder, built
+the three releases again with the same databases and views as run R31,
+byte for byte but the date records, and gave SIGNOFF PASS for each, so
+every figure of run R31 below is that of the release run as well.
 
 Every measured figure below names its run. The hand-off views are those of
 release 1.2, written by the views script of ``make views`` from the final

@@ -51,6 +51,9 @@ R30     2026-12-27  ba5fe92     sign-off      +5.3      0           +2.0       0
 R31     2026-12-27  ba5fe92     sign-off      +19.4     0           +4.6       0         0      28,216
 R31     2026-12-27  ECO patch   sign-off      +18.2     0           +4.6       \-        0      28,423
 R31     2026-12-27  ECO patch   sign-off      +7.6      0           +4.7       \-        0      28,924
+R32     2026-12-27  ba5fe92     sign-off      +19.4     0           +4.6       0         0      28,216
+R32     2026-12-27  ECO patch   sign-off      +18.2     0           +4.6       \-        0      28,423
+R32     2026-12-27  ECO patch   sign-off      +7.6      0           +4.7       \-        0      28,924
 ======  ==========  ==========  ============  ========  ==========  =========  ========  =====  ========
 
 R01 and R02 ran on RTL from before the first RTL commit. Their netlists
@@ -110,7 +113,10 @@ signoff`` of ``7dbbf49``, moved to ``d0bb095`` before release 1.1, on a copy
 of R29's build folder, so it ran from the repair stage of release 1.0 on;
 its rows give releases 1.0, 1.1 and 1.2, each the sign-off command's
 figures with its placed cells. Release 1.2 was built in a second clone of
-``29b4b7e`` from the first clone's database of release 1.1.
+``29b4b7e`` from the first clone's database of release 1.1. R32 is a ``make
+signoff`` from a clean clone of ``cfc6599`` into an empty build folder,
+interrupted once and resumed from its stamps; its three rows are the sign-off
+command's figures, and every database is byte for byte R31's.
 
 2 Records
 =========
@@ -151,6 +157,7 @@ R28     ``R28_spares_trial.rst``                     release 1.2 trial: spares, 
 R29     ``R29_release_run_sram_derate.rst``          SRAM check derate: chain 15 hold, ECO stopped
 R30     ``R30_chain_input_repair.rst``               chain inputs repaired after the route
 R31     ``R31_release_run_clock_trunk.rst``          trunk guides lifted, spare cover mended
+R32     ``R32_clean_release_run.rst``                releases 1.0, 1.1, 1.2: SIGNOFF PASS, clean run
 ======  ==========================================  ==============================================
 
 Figures whose log no longer exists are taken from the run notes, and each

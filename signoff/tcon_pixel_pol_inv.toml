@@ -63,12 +63,13 @@ mark_pol[0] leaves six gates of their old cones without a load"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# The bounds are the figures of run R31, the release run of 1.1. The patch
-# adds 186 gates and 21 registers and removes the 6 dead gates of the two
-# old cones, and its repair added 6 buffers, so 213 cells are added. The
-# route takes the nets whose pins changed, the held nets over new cells and
-# those of its spacing rounds, and its repair's route a few more, 619 nets
-# with a changed wire.
+# The bounds are the figures of release 1.1 in runs R31 and R32, the
+# release run, whose databases are the same. The patch adds 186 gates
+# and 21 registers and removes the 6 dead gates of the two old cones,
+# and its repair added 6 buffers, so 213 cells are added. The route
+# takes the nets whose pins changed, the held nets over new cells and
+# those of its spacing rounds, and its repair's route a few more, 619
+# nets with a changed wire.
 [[goal]]
 figure = "cells_added"
 max    = 213

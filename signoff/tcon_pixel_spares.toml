@@ -35,12 +35,13 @@ output is unconnected"""
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# The bounds are the figures of run R31, the release run of 1.2. The
-# spares are 1.5% of the placed logic cells of release 1.1, ten a group of
-# the later rounds, and with their tie cells 501 cells are added; no cell
-# of release 1.1 is removed, resized or moved. The route takes the tie
-# nets, the held nets under spare flops and those of its spacing rounds,
-# 184 nets with a changed wire.
+# The bounds are the figures of release 1.2 in runs R31 and R32, the
+# release run, whose databases are the same. The spares are 1.5% of the
+# placed logic cells of release 1.1, ten a group of the later rounds,
+# and with their tie cells 501 cells are added; no cell of release 1.1
+# is removed, resized or moved. The route takes the tie nets, the held
+# nets under spare flops and those of its spacing rounds, 184 nets with
+# a changed wire.
 [[goal]]
 figure = "cells_added"
 max    = 501
